@@ -1,0 +1,149 @@
+=========================
+Yaounde-CTT design review
+=========================
+
+The plan was reviewed before design work by working concrete cases through it.
+Each finding below was shown with a failing case, and the plan was fixed before
+the specification was written. Every test and run named here is planned, and
+none has been run yet. Lane testbench runs are marked "lane" and top testbench
+runs "top".
+
+1 Findings on the plan
+======================
+
+The findings of the first review and their fixes are listed below.
+
++-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
+| ID    | Failing case                         | Severity | Fix                                | Covered by                           | State   |
++=======+======================================+==========+====================================+======================================+=========+
+| DR-1  | The history took the new frame at    | medium   | Calibration reads moved to R+26+i  | lane ``test=fit``, with a step in    | planned |
+|       | R+28, the edge at which the first    |          | and the fit input register to      | the samples between crossings and an |         |
+|       | crystal's fit started. The first     |          | R+29+i, one cycle after the shift  | assertion on the 4-cycle calibration |         |
+|       | fitted crystal of every crossing, 8  |          | and still three cycles after the   | bound. top ``test=workload``.        |         |
+|       | of 200, was then fitted from         |          | read.                              |                                      |         |
+|       | crossings X-4 to X-1 and disagreed   |          |                                    |                                      |         |
+|       | with the model.                      |          |                                    |                                      |         |
++-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
+| DR-2  | A calibration swap on a crossing     | medium   | Swaps, shadow-row commits and      | top ``test=apb_traffic``,            | planned |
+|       | boundary fell inside the reads of    |          | every setting that the trigger     | model-exact output around each swap. |         |
+|       | one crossing, which run from R+26 to |          | path reads take effect only in the |                                      |         |
+|       | R+50 while the next release is at    |          | idle gap R+51 to R+53.             |                                      |         |
+|       | R+28. One crossing could be fitted   |          |                                    |                                      |         |
+|       | with both halves.                    |          |                                    |                                      |         |
++-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
+| DR-3  | A core_clk split of 380 ps at the    | high     | Budgets of 330 ps to the lane pins | ``scripts/clock_targets.tcl`` over   | planned |
+|       | top and 200 ps in the lane left 20   |          | and 230 ps in the lane (560 ps,    | every core_clk register of top and   |         |
+|       | ps. The 5% late derate at SS gives   |          | 588 ps derated). Trunk and spine   | lanes, flat, SS derated and FF.      |         |
+|       | about 609 ps, a plain lane tree      |          | on M6 and M7 with a double-width,  | ``scripts/flat_timing.tcl``.         |         |
+|       | alone takes about 217 ps, and the    |          | double-spacing rule and repeaters  |                                      |         |
+|       | path from the root to lane 7's pin   |          | about 150 um apart. Insertion      |                                      |         |
+|       | is about 417 um.                     |          | measured at SS with the derate,    |                                      |         |
+|       |                                      |          | and at FF.                         |                                      |         |
++-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
+| DR-4  | At FF the registers driving the      | medium   | SRAM clock pins taken about 50 ps  | ``signoff timing``, hold at FF in    | planned |
+|       | SRAMs have 45 to 54 ps               |          | ahead of their driving registers,  | func mode. Hold-cell count recorded  |         |
+|       | clock-to-output, early-derated,      |          | inside the 100 ps skew budget.     | in runs/.                            |         |
+|       | against the macros' 55 ps derated    |          | Hold cells only where that is not  |                                      |         |
+|       | hold and 8 ps uncertainty. Up to     |          | enough, counted in the top's       |                                      |         |
+|       | about 1,760 SRAM inputs failed hold  |          | cells.                             |                                      |         |
+|       | by 4 to 17 ps.                       |          |                                    |                                      |         |
++-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
+| DR-5  | After a missing or bad frame the     | high     | The history shifts at every        | lane ``test=link_reset``,            | planned |
+|       | history lost its order. A link reset |          | crossing with a valid bit a slot.  | ``test=crc`` and ``test=lock``,      |         |
+|       | over crossings 100 to 140 had the    |          | A bad CRC, a wrong crossing number | model-exact for the SAMPLES          |         |
+|       | lane fit crossing 140 from the       |          | or a lane out of alignment clears  | crossings after. top                 |         |
+|       | samples of 97, 98, 99 and 140        |          | the slot, and fits report zero     | ``test=resets``.                     |         |
+|       | without a flag, which can give false |          | energy with the lane flag until    |                                      |         |
+|       | late candidates. A CRC error         |          | every slot is valid.               |                                      |         |
+|       | repeated the window of X-1 under X.  |          |                                    |                                      |         |
++-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
+| DR-6  | With the trigger settings in pclk    | medium   | Trigger settings live in core_clk  | top ``test=resets`` and              | planned |
+|       | registers, presetn alone or a write  |          | registers written through the      | ``test=apb_traffic``, with presetn   |         |
+|       | in traffic changed multi-bit fields  |          | handshake, reset by the core reset | alone in traffic, writes in traffic, |         |
+|       | such as the release delay or the     |          | only and applied in the gap.       | core reset during a pending access   |         |
+|       | active half in any core cycle. The   |          | presetn resets the APB side alone. | and the first access after each      |         |
+|       | aligner could release at a wrong     |          | After either reset a pending       | reset.                               |         |
+|       | count and a crossing could mix two   |          | access ends with PSLVERR and both  |                                      |         |
+|       | settings.                            |          | sides return to idle.              |                                      |         |
++-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
+| DR-7  | The buffer storage read, 1,120       | medium   | Listed as a crossing with held     | ``signoff crossings`` and the        | planned |
+|       | rx_clk registers through a 32-way    |          | data, bounded by set_max_delay     | constrained checks at the lane.      |         |
+|       | mux into core_clk, was missing from  |          | below the write pointer's          | ``scripts/flat_timing.tcl``.         |         |
+|       | the crossings. Left synchronous it   |          | synchronizer latency, with no hold |                                      |         |
+|       | is timed across unrelated edges and  |          | check.                             |                                      |         |
+|       | padded by hold repair.               |          |                                    |                                      |         |
++-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
+| DR-8  | A 30-cycle cluster read window       | medium   | Cluster reads in a fixed 24-cycle  | top ``test=workload`` with eight     | planned |
+|       | overlapped the next crossing's reads |          | slot, now R+81 to R+104, which     | seeds in every crossing back to      |         |
+|       | on the one read port of each map     |          | ends before the next crossing's    | back. top ``test=seeds``.            |         |
+|       | SRAM.                                |          | slot at R+109 and before crossing  |                                      |         |
+|       |                                      |          | X+2 writes the same bank at R+111. |                                      |         |
++-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
+| DR-9  | Lane scan ports on the outer edge,   | medium   | Lane scan ports on the inner edge, | ``scripts/check_floorplan.tcl`` for  | planned |
+|       | where the PHYs abut, could not be    |          | and every top scan port on the     | pin sides and chains. The scan shift |         |
+|       | reached at chip level.               |          | west edge.                         | simulation through every chain.      |         |
++-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
+| DR-10 | With the rx_data capture registers   | medium   | The capture registers take an      | ``signoff timing``, hold at FF on    | planned |
+|       | next to their pins, the data path    |          | early branch of the rx tree.       | the link ports. Hold cells per lane  |         |
+|       | was short, and the 50 ps minimum     |          |                                    | recorded in runs/.                   |         |
+|       | input delay against the rx insertion |          |                                    |                                      |         |
+|       | needed about three delay cells a     |          |                                    |                                      |         |
+|       | bit.                                 |          |                                    |                                      |         |
++-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
+| DR-11 | A later vtx_bc0 that disagreed with  | medium   | The first vtx_bc0 after a core     | top ``test=vertex``, with missing,   | planned |
+|       | the counter would have moved every   |          | reset aligns the counter, which    | late and wrong vtx_bc0 and the       |         |
+|       | release and output slot at once, so  |          | then runs free. A disagreeing      | counter wrap at the orbit end.       |         |
+|       | one bad vertex word cost every lane  |          | vtx_bc0 only sets a status flag.   |                                      |         |
+|       | its alignment.                       |          |                                    |                                      |         |
++-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
+| DR-12 | A core reset alone that reset only   | medium   | A core reset flushes both sides of | top ``test=resets``, core reset      | planned |
+|       | the read pointer left a buffer state |          | every buffer. The write side holds | alone in traffic and at minimum      |         |
+|       | that cannot occur in operation, such |          | its pointer at 0 while it sees the | length in each cycle of a transfer   |         |
+|       | as write pointer 45 against read     |          | core reset, so the pointers        | between clocks.                      |         |
+|       | pointer 0.                           |          | restart together.                  | ``model/murphi/link_protocol.m``.    |         |
++-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
+| DR-13 | At 24 words of skew the earliest     | medium   | The legal release-delay range is   | top ``test=deskew_min`` and          | planned |
+|       | lane holds about 28 of its 32        |          | derived and given in the           | ``test=deskew_max``, offsets of 0    |         |
+|       | entries at release, and the write    |          | specification, and the fill error  | and 24 words at the worst phases and |         |
+|       | side's synchronized view reaches 32  |          | is raised on a true overwrite      | at both ends of the range. lane      |         |
+|       | a few cycles above the least delay,  |          | only, found from the lap bit of    | ``test=overwrite``.                  |         |
+|       | which raised a false fill error.     |          | the popped entry.                  | ``model/murphi/buffer_pipeline.m``.  |         |
++-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
+| DR-14 | Feeding the lane's IR analysis at    | low      | The lane's analysis is fed at the  | ``signoff ir`` at both levels with   | planned |
+|       | all its pins left the M6 segments    |          | points where the top's M7 straps   | the stated sources.                  |         |
+|       | between the top's M7 straps in       |          | cross its M6 pins.                 |                                      |         |
+|       | neither share.                       |          |                                    |                                      |         |
++-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
+
+2 Second review
+===============
+
+A second review of the specified plan worked four further cases through it.
+They are listed below with what the design does about each.
+
++------+----------------------------------------------+----------------------------------------------+--------------------------+---------+
+| Case | Failing case                                 | What the design does                         | Covered by               | State   |
++======+==============================================+==============================================+==========================+=========+
+| 1    | The calibration gap is not idle for every    | Both thresholds are sampled once per         | top ``test=apb_traffic`` | planned |
+|      | setting. A threshold changed in mid-crossing | crossing at its first map write and carried  |                          |         |
+|      | could split the crossing's seeds between two | with it. u_exp is written only in a cycle    |                          |         |
+|      | values, a write to u_exp could meet a        | without a comparison read. A release-delay   |                          |         |
+|      | comparison read, and a release-delay change  | change is applied in the gap with every lane |                          |         |
+|      | could move releases while crossings are in   | flushed, and the lanes rejoin at the next    |                          |         |
+|      | flight.                                      | releases.                                    |                          |         |
++------+----------------------------------------------+----------------------------------------------+--------------------------+---------+
+| 2    | Two neighbours with equal energies could     | Equal energies are broken by crystal index,  | top ``test=seeds``       | planned |
+|      | both, or neither, be seeds, and the order of | the lower index winning. Seeds are ordered   |                          |         |
+|      | seeds, and so which eight are kept, was not  | by confirmation step, then tower, then       |                          |         |
+|      | defined.                                     | index.                                       |                          |         |
++------+----------------------------------------------+----------------------------------------------+--------------------------+---------+
+| 3    | presetn during a configuration write could   | The held address, data and write flag are    | top ``test=apb_traffic`` | planned |
+|      | clear the held address or data while the     | outside presetn. The core copies them when   | and ``test=resets``      |         |
+|      | core side was still copying them.            | it sees the request, and no new request      |                          |         |
+|      |                                              | starts before the core side is idle again.   |                          |         |
++------+----------------------------------------------+----------------------------------------------+--------------------------+---------+
+| 4    | A reset asserted asynchronously drove logic  | Each reset synchronizer is followed by two   | top ``test=resets``.     | planned |
+|      | that resets synchronously, so its assertion  | flops without reset, so the assertion also   | ``signoff timing``, now  |         |
+|      | reached that logic between clock edges and   | arrives on a clock edge.                     | that the reset launches  |         |
+|      | could not be timed.                          |                                              | from a clock edge.       |         |
++------+----------------------------------------------+----------------------------------------------+--------------------------+---------+

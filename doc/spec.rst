@@ -1,0 +1,914 @@
+===============================
+Yaounde-CTT block specification
+===============================
+
+1 Design
+========
+
+Yaounde-CTT is one block of the Level-1 calorimeter trigger ASIC, which carries
+two of them. The block covers 200 crystals in eight towers of 5 x 5 crystals,
+set out as two rows of four towers, so the crystals form a grid of 10 rows by
+20 columns. Towers 0 to 3 form the north row and towers 4 to 7 the south row.
+Link k carries tower k on its own recovered clock. The block brings the eight
+links into one core clock of 1.1222 GHz, fits every crystal's pulse for
+amplitude and time, forms 3 x 3 clusters around seeds and flags the clusters
+that arrive late against the time expected from the event vertex.
+
+The block is built at two levels. The lane partition ``ctt_lane`` holds one
+link's receiver, elastic buffer, sample history and fit. It is hardened once and
+placed eight times as ``u_lane0`` to ``u_lane7``, instance k on link k. The top
+``ctt_top`` holds the aligner, the calibration feed, the cluster and comparison
+logic, the output slots, the APB3 registers and all 13 SRAMs. A bunch crossing
+lasts exactly 28 core cycles, and the block accepts one crossing every 28
+cycles without a stall. Each lane fits one crystal a cycle, and the top
+clusters up to eight seeds a crossing.
+
+The lane contains the units below, one module to a file.
+
+============  ========  ======================================================
+Unit          Clock     Function
+============  ========  ======================================================
+lane_rx       rx_clk    frame lock, CRC-16, buffer writes of whole frames
+lane_ebuf     both      32-entry elastic buffer with Gray pointers
+lane_unpack   core_clk  paced reads, alignment, 400-bit frame staging register
+lane_history  core_clk  SAMPLES slots of 25 samples with a valid bit each
+lane_fit      core_clk  pedestal, weighted sums, energy, time and flags
+nr_recip      core_clk  Newton-Raphson reciprocal, also used by top_cluster
+============  ========  ======================================================
+
+The top contains the units below.
+
+=========  ===========  =====================================================
+Instance   Module       Function
+=========  ===========  =====================================================
+u_aligner  top_aligner  crossing counter, releases, read strobes, lane status
+u_calfeed  top_calfeed  calibration reads, half swap, shadow-row writes
+u_map      top_map      fit results into the map SRAMs
+u_seed     top_seed     seed search on the written energies
+u_cluster  top_cluster  3 x 3 sums and energy-weighted time
+u_compare  top_compare  expected time, difference, late flag, candidate word
+u_output   top_output   candidate slots at fixed latency
+u_apb      top_apb      APB3 slave and the handshake into core_clk
+=========  ===========  =====================================================
+
+The window length is the package parameter ``SAMPLES`` in ``ctt_pkg``. It is
+planned at 4, and 3 to 5 are accepted. It sets the calibration row width
+``CAL_W = 32 * SAMPLES + 28``, which is 156 bits at 4, so the eight lanes take
+1,248 calibration bits a cycle.
+
+2 Clocks and modes
+==================
+
+2.1 Clocks
+----------
+
+The block has the clocks below. Setup uncertainty is 3% of each period and hold uncertainty is 8 ps.
+
+==================  ===================================  ===========  ===============  ======================  =====================================
+Clock               Source                               Period (ns)  Frequency (MHz)  Setup uncertainty (ps)  Loads
+==================  ===================================  ===========  ===============  ======================  =====================================
+core_clk            chip PLL, pin at the mid south edge  0.891        1122.2           27                      top, all SRAMs, lane core side
+rx_clk0 to rx_clk7  link PHY k, lane k's outer edge      1.559        641.26           47                      lane k receiver and buffer write side
+pclk                slow control, west edge              10.0         100              300                     APB registers
+scan_clk            tester, west edge                    10.0         100              300                     every scan register, shift mode only
+==================  ===================================  ===========  ===============  ======================  =====================================
+
+core_clk is 28 times the 40.079 MHz bunch clock. The links are locked to the
+same bunch clock, so each rx clock runs at exactly 16/28 of core_clk and 16 rx
+cycles last exactly one crossing. The phase of each rx clock is arbitrary and
+moves at every link reset. The elastic buffers absorb phase and lane skew
+only. They absorb no frequency offset, and a link whose clock drifts against
+core_clk will raise fill errors. Timing treats the four sources as
+asynchronous to one another.
+
+2.2 Modes
+---------
+
+Two modes are signed off, as listed below. Capture is not a signed-off mode.
+
+=====  =========  =======  ===========================================================================================================
+Mode   scan_mode  scan_en  Clocking
+=====  =========  =======  ===========================================================================================================
+func   0          0        every register on its functional clock
+shift  1          1        u_core_clk_mux and u_pclk_mux select scan_clk, and each lane's u_rx_clk_mux selects the lane's core_clk pin
+=====  =========  =======  ===========================================================================================================
+
+In shift mode every scan register therefore shifts on scan_clk.
+
+3 Link frames
+=============
+
+3.1 Frame format
+----------------
+
+A frame is 16 valid words of 32 bits, one word in each rx cycle with
+``rx_valid`` high. In steady state ``rx_valid`` is high in every rx cycle, which
+gives 16 words a crossing. The words are laid out as below. Samples are
+unsigned 16-bit values.
+
+=======  =======  ==============================
+Word     Bits     Content
+=======  =======  ==============================
+0        [31:16]  sync pattern 0xA5C3
+0        [15:4]   crossing number, 0 to 3563
+0        [3:0]    tower number
+1, 2     [31:0]   front-end status, ignored
+3 to 14  [31:16]  sample of crystal 2(w - 3)
+3 to 14  [15:0]   sample of crystal 2(w - 3) + 1
+15       [31:16]  sample of crystal 24
+15       [15:0]   CRC-16
+=======  =======  ==============================
+
+Crystals are numbered row by row inside a tower, ``c = 5r + col``, with row 0
+the northmost and column 0 the westmost.
+
+3.2 CRC-16
+----------
+
+The CRC is CRC-16/CCITT-FALSE, with polynomial 0x1021, initial value 0xFFFF,
+no reflection and no final inversion. It runs most significant bit first over the
+31 halfwords ``w0[31:16]``, ``w0[15:0]``, ``w1[31:16]`` and so on up to
+``w15[31:16]``. The frame's CRC is good when the result equals ``w15[15:0]``.
+The check value over the ASCII string "123456789" is 0x29B1.
+
+3.3 Frame lock and loss
+-----------------------
+
+``lane_rx`` looks for the sync pattern at word boundaries of the valid word
+stream. Lock is gained and lost by the rules below, which count valid words
+only.
+
++----------+------------------------------------------------+----------------------------------------------------+
+| State    | Event                                          | Result                                             |
++==========+================================================+====================================================+
+| HUNT     | a valid word with [31:16] = 0xA5C3             | candidate start, count 16 valid words              |
++----------+------------------------------------------------+----------------------------------------------------+
+| confirm  | the word 16 valid words later has the sync     | second sync seen, count 16 more                    |
+|          | pattern                                        |                                                    |
++----------+------------------------------------------------+----------------------------------------------------+
+| confirm  | the third sync pattern at 16-word spacing      | LOCKED. The frame that starts with this word is    |
+|          |                                                | the first one written to the buffer.               |
++----------+------------------------------------------------+----------------------------------------------------+
+| confirm  | sync pattern missing                           | HUNT. The same word is checked again as a new      |
+|          |                                                | candidate start.                                   |
++----------+------------------------------------------------+----------------------------------------------------+
+| LOCKED   | sync pattern present at a word 0 position      | miss count cleared, frame written                  |
++----------+------------------------------------------------+----------------------------------------------------+
+| LOCKED   | first missing sync pattern                     | miss count 1, frame still written                  |
++----------+------------------------------------------------+----------------------------------------------------+
+| LOCKED   | second missing sync pattern in a row           | HUNT. That frame is not written, and the word is   |
+|          |                                                | checked again as a new candidate start.            |
++----------+------------------------------------------------+----------------------------------------------------+
+
+Only whole frames of a locked link are written to the buffer. Each buffer
+entry holds 35 bits as listed below.
+
+======  ======  ===========================================================
+Bits    Field   Meaning
+======  ======  ===========================================================
+[31:0]  data    link word
+[32]    first   1 on word 0 of a frame
+[33]    crc_ok  1 on word 15 when the frame's CRC is good, 0 on other words
+[34]    lap     bit 5 of the write pointer when the entry was written
+======  ======  ===========================================================
+
+4 Elastic buffer and alignment
+==============================
+
+4.1 Elastic buffer
+------------------
+
+``lane_ebuf`` holds 32 entries of 35 bits in rx_clk registers, with the write
+clock gated per entry. The write and read pointers have 6 bits, 5 address bits
+and a lap bit. Each pointer crosses to the other side as a Gray code through a
+two-flop synchronizer. The read side counts an entry as present when its
+synchronized copy of the write pointer says so. The write side never stalls.
+
+A fill error is raised on a true overwrite only. When the read side pops an
+entry whose lap bit differs from bit 5 of the read pointer, the writer has
+passed the reader, and ``aln_fill_error`` pulses. A read strobe with the buffer
+empty is an underflow, which also pulses ``aln_fill_error`` and pops nothing. The
+write side's delayed view of the read pointer raises no error, because at 24
+words of lane skew the earliest lane holds about 28 of its 32 entries at
+release and that view can show the buffer full without any loss.
+
+4.2 Crossing counter and vtx_bc0
+--------------------------------
+
+Let V be the core_clk edge at which the top's vertex input register first
+samples ``vtx_valid`` = 1 and ``vtx_bc0`` = 1 after a core reset. Crossing X
+(counted from 0 without wrap, with number X mod 3564) begins at edge V + 28X.
+In the cycle after edge V + 28X + p the counter holds number X mod 3564 and
+phase p, with p from 0 to 27. Until V the counter is not aligned, nothing is
+released and STATUS bit 16 reads 0.
+
+The counter then runs free. A later ``vtx_bc0`` sampled with ``vtx_valid`` at
+an edge other than V + 28 * 3564 * k sets ERRORS.bc0_mismatch and changes
+nothing else. ``vtx_bc0`` without ``vtx_valid`` is ignored.
+
+The vertex word of crossing X is the last ``vtx_z`` sampled with ``vtx_valid``
+= 1 at edges V + 28X to V + 28X + 27, so the word sampled at V belongs to
+crossing 0. A crossing without one uses vertex bin 0 and sets
+ERRORS.vertex_missing. The vertex bins of the last 32 crossings are kept,
+which covers the largest release delay.
+
+4.3 Release and alignment
+-------------------------
+
+The release delay D is the RELEASE_DELAY register, in core cycles. Crossing X
+is released for X >= 0 at edge R = V + 28X + D, where every lane samples
+``aln_start`` = 1 together with ``aln_crossing`` = X mod 3564 at its port
+register. ``aln_crossing`` holds its value until the next release and resets to
+3563.
+
+Each lane is OUT or ALIGNED. A core reset, ``aln_flush``, loss of lock or a fill
+error puts it OUT. At a release the lane is ALIGNED for that crossing when it
+is locked and the head of its buffer is word 0 of frame X, which means the
+first flag, the sync pattern and crossing field X. It then pops one word for
+each of the 16 read strobes. Otherwise it is OUT for that crossing. While OUT
+the lane discards head words, up to one a core cycle, that are not word 0 of
+frame ``aln_crossing`` + 1 or ``aln_crossing`` + 2 (mod 3564), so that the next
+frame due waits at the head.
+
+The frame of crossing X is good when the lane was ALIGNED at the release, all
+16 words were popped without a fill error, word 0 has the sync pattern,
+crossing field X and tower field equal to ``cfg_tower``, and word 15 has
+``crc_ok`` set.
+
+4.4 Legal release delay
+-----------------------
+
+Let T_k be the time in core cycles, a real number, from edge V + 28X to the
+rx_clk edge at which lane k's rx input register samples word 0 of frame X. It
+is the same for every X in steady state. The release delay must satisfy the
+range below.
+
+``ceil(max T_k) + 6  <=  D  <=  floor(min T_k) + 55``
+
+The lower bound follows from the write path. Word 0 is sampled at T and written,
+together with the Gray copy of the write pointer, at the next rx edge T + 1.75.
+The first synchronizer stage samples it at the latest at T + 2.75, the second
+stage one cycle later, and the head register is loaded in the cycle after the
+entry becomes visible, at T + 4.75 at the latest. Word 0 is therefore in the
+head register at release when R >= T + 5. One more cycle covers a first
+synchronizer stage that resolves late, which gives ``ceil(T) + 6`` for the
+latest lane.
+
+The upper bound follows from the buffer depth. Stream word n after word 0 of
+frame X is popped by the strobe sampled at R + floor(7n/4) and is captured from
+storage at the next edge. The writer replaces that entry with word n + 32 at
+T + 1.75 + 1.75(n + 32). The capture must come at least one core cycle before
+the replacement, because the storage read has no hold check. This gives
+R + floor(7n/4) + 2 <= T + 57.75 + 1.75n, which is tightest when n is a
+multiple of 4 and gives R <= T + 55.75. The bound ``floor(T) + 55`` meets it at
+every phase. The range assumes the lane pipeline described here, which the
+RTL keeps.
+
+With lanes offset by 24 words (42 core cycles) and up to one rx period of
+phase between them, the range is about five values wide, so D is set from
+the measured T_k. The register accepts 32 to 511, and the block must work over
+the whole legal range.
+
+4.5 Read pacing
+---------------
+
+The aligner sends 16 read strobes a crossing, one for word j at lane port
+edge R + r(j) with ``r(j) = floor(7j/4)``, so 16 words are read in 28 cycles. The
+offsets are listed below. Only an aligned lane pops. Across crossings, stream
+word n after word 0 of frame X is read at R + floor(7n/4).
+
+====  =  =  =  =  =  =  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+j     0  1  2  3  4  5  6   7   8   9   10  11  12  13  14  15
+====  =  =  =  =  =  =  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+r(j)  0  1  3  5  7  8  10  12  14  15  17  19  21  22  24  26
+====  =  =  =  =  =  =  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+
+5 Crossing schedule
+===================
+
+The schedule of one crossing is listed below in core edges from its release R.
+Each edge is the one at which the receiving register samples the value. Rows
+marked "port" are seen at a lane or top port. The other rows are the top's
+own pipeline and are verified through the output only. Step i runs from 0 to
+24 and seed slot k from 0 to 7.
+
+====================================  ==================  ==============  ====
+Work                                  Edge                Range           Seen
+====================================  ==================  ==============  ====
+release sampled at every lane port    R                                   port
+read strobe j sampled, word j popped  R + r(j)            R to R+26       port
+history shift                         R+28
+calibration SRAM read, step i         R+26+i              R+26 to R+50
+top calibration output register       R+27+i              R+27 to R+51
+lane calibration port register        R+28+i              R+28 to R+52    port
+fit input register                    R+29+i              R+29 to R+53
+fit output register                   R+53+i              R+53 to R+77
+fit ports sampled by the top          R+54+i              R+54 to R+78    port
+map SRAM write, step i                R+55+i              R+55 to R+79
+calibration SRAM idle gap                                 R+51 to R+53
+every seed confirmed                  R+80
+cluster reads, slot k                 R+81+3k to R+83+3k  R+81 to R+104
+expected-time read, seed k            R+84+3k             R+84 to R+105
+candidate output register, slot k     R+131+k             R+131 to R+138
+candidate slot k sampled              R+132+k             R+132 to R+139  port
+====================================  ==================  ==============  ====
+
+The calibration row of step i reaches the fit's input register three cycles
+after its SRAM read, one cycle inside the 4-cycle bound. The history shifts at
+R+28, one cycle before the first fit input register at R+29, so every crystal
+of crossing X is fitted from crossings X - SAMPLES + 1 to X.
+
+The calibration SRAMs are idle at edges R+51 to R+53, between the last read of
+crossing X and the first read of crossing X + 1 at R+54. A calibration swap, a
+shadow-row commit and a change of the release delay take effect only in that
+gap, so no crossing is fitted with two settings. When the counter is not
+aligned every cycle counts as idle.
+
+The cluster slot of crossing X ends at R+104, before the slot of crossing
+X + 1 begins at R+109 and before crossing X + 2 writes the same map bank from
+R+111. The map SRAMs take 25 writes and 24 reads a crossing, the calibration
+SRAMs 25 reads, and the expected-time SRAM at most 8 reads.
+
+6 Lane processing
+=================
+
+6.1 History
+-----------
+
+``lane_history`` holds SAMPLES slots of 25 samples, each with a valid bit. Slot 0
+is the newest crossing and slot SAMPLES - 1 the oldest. At edge R+28 of every
+released crossing, good frame or not and aligned or not, slot s takes slot
+s - 1 and slot 0 takes the 25 samples of frame X with its valid bit set to
+"frame good". A frame that is not good is stored as zeros with the valid bit
+clear. A bad CRC, a wrong crossing or tower number or a lane out of alignment
+therefore clears that crossing's slot and never shifts an old window into a
+new crossing.
+
+A fit whose window holds an invalid slot reports zero energy and time with the
+lane flag. After a link reset or a flush the first unflagged fit is at the
+crossing SAMPLES - 1 after the one at which the lane rejoins.
+
+6.2 Calibration rows and fit order
+----------------------------------
+
+A calibration row occupies the low CAL_W bits of a 256-bit calibration SRAM
+word. The bits above CAL_W are written as given and ignored. The fields are
+listed below, with s from 0 to SAMPLES - 1.
+
+=====================  ==================================  ===========
+Field                  Bits                                Type
+=====================  ==================================  ===========
+a_s, amplitude weight  [16s+15 : 16s]                      signed 16
+b_s, time weight       [16(SAMPLES+s)+15 : 16(SAMPLES+s)]  signed 16
+pedestal               [32*SAMPLES+11 : 32*SAMPLES]        unsigned 12
+time offset            [32*SAMPLES+27 : 32*SAMPLES+12]     signed 16
+=====================  ==================================  ===========
+
+Lane k's rows are in its own calibration SRAM (u_cal0 to u_cal7 in lane
+order) at address ``half * 32 + crystal``, for crystals 0 to 24. The active
+half is CONTROL.cal_active, and APB writes go to the other half, the shadow
+half. At step i the top reads the row of the crystal given in the table below
+and sends it with its index on ``cal_crystal``. The lane fits whichever crystal it is
+given.
+
+==============  ===========================  =============
+Lanes           Crystal at step i            Rows in order
+==============  ===========================  =============
+0 to 3 (north)  5 * (4 - i div 5) + i mod 5  4 down to 0
+4 to 7 (south)  i                            0 up to 4
+==============  ===========================  =============
+
+Both rows next to the north-south boundary are therefore fitted first, so the
+seed search needs only neighbouring rows and every seed is confirmed by the
+last write of the crossing.
+
+6.3 Fit arithmetic
+------------------
+
+The fit is bit exact and integer only. Shifts of signed values are arithmetic,
+so every right shift rounds toward minus infinity. The window holds d_s, the
+16-bit sample of history slot s. The steps are listed below.
+
+1. If any slot of the window is invalid, energy and time are 0 and flags are
+   0b0001 (lane). Nothing else is computed.
+2. ``x_s = d_s - pedestal``, 17 bits signed.
+3. ``A = sum(a_s * x_s)`` and ``B = sum(b_s * x_s)``, exact in 36 bits signed.
+4. If ``A < 4096``, which includes every zero or negative amplitude, energy and
+   time are 0 and flag bit 2 (small amplitude) is set. Nothing else is
+   computed.
+5. ``E = A >> 12``. If E exceeds 65535 the energy is 65535 and flag bit 1
+   (energy saturated) is set.
+6. The reciprocal of section 6.4 gives y2 and p for A.
+7. ``q = (B * y2) >> (p + 8)``, which is ``floor(256 B / A)`` to within the
+   reciprocal's error.
+8. ``t = q + offset``, saturated to -32768 and 32767. Saturation sets flag bit 3
+   (time saturated).
+
+The result flags are listed below. The lane flag and the small-amplitude flag force energy and time to 0.
+
+===  =========================  ====================
+Bit  Flag                       Energy and time
+===  =========================  ====================
+0    lane, window invalid       forced to 0
+1    energy saturated           energy 65535
+2    small amplitude, A < 4096  forced to 0
+3    time saturated             time -32768 or 32767
+===  =========================  ====================
+
+6.4 Newton-Raphson reciprocal
+-----------------------------
+
+``nr_recip`` takes an unsigned value A with 1 <= A < 2^35 and returns y2 and p
+such that ``y2 / 2^(16 + p)`` approximates 1/A. The steps are listed below, all
+with truncating shifts.
+
+1. p is the position of the leading one of A, 0 to 34.
+2. ``m = A >> (p - 15)`` when p >= 15, else ``m = A << (15 - p)``, so m is 16
+   bits with 32768 <= m <= 65535.
+3. The seed is ``y0 = SEED[m[14:11]]``.
+4. Two iterations, n = 0 and 1, each compute ``e = (m * y) >> 15``,
+   ``r = 2^17 - e`` (0 if e > 2^17) and ``y = min((y * r) >> 16, 2^17 - 1)``.
+5. The result is y2, 17 bits, with p, 6 bits.
+
+The seed table has 16 entries, one for each sixteenth of the mantissa range.
+Entry s is the reciprocal of the centre of its interval, rounded to nearest,
+``SEED[s] = floor(2^21 / (33 + 2s) + 1/2)``, computed as
+``((2^22 div (33 + 2s)) + 1) >> 1``. The values are listed below.
+
+=======  ======  ======  ======  ======  ======  ======  ======  ======
+s        0       1       2       3       4       5       6       7
+=======  ======  ======  ======  ======  ======  ======  ======  ======
+SEED[s]  63550   59919   56680   53773   51150   48771   46603   44620
+hex      0xF83E  0xEA0F  0xDD68  0xD20D  0xC7CE  0xBE83  0xB60B  0xAE4C
+=======  ======  ======  ======  ======  ======  ======  ======  ======
+
+=======  ======  ======  ======  ======  ======  ======  ======  ======
+s        8       9       10      11      12      13      14      15
+=======  ======  ======  ======  ======  ======  ======  ======  ======
+SEED[s]  42799   41121   39569   38130   36792   35545   34380   33288
+hex      0xA72F  0xA0A1  0x9A91  0x94F2  0x8FB8  0x8AD9  0x864C  0x8208
+=======  ======  ======  ======  ======  ======  ======  ======  ======
+
+The operand widths are listed below.
+
+=====  ===========  ==============
+Value  Width        Range seen
+=====  ===========  ==============
+m      16 unsigned  32768 to 65535
+y0     17 unsigned  33288 to 63550
+y1     17 unsigned  32760 to 65475
+y2     17 unsigned  32768 to 65535
+m * y  33 unsigned
+e      18 unsigned  63550 to 67519
+r      18 unsigned  63553 to 67522
+y * r  35 unsigned
+=====  ===========  ==============
+
+The bound e <= 2^17 holds for every m. This was checked by running both
+iterations in Python over all 32,768 values of m with this seed table. The
+largest e in either iteration is 67519, against 2^17 = 131072, so r is never
+forced to 0. No y reaches 2^17, so the final ``min`` never acts, and y2 is
+within 1.002 units of ``2^31 / m`` for every m. The seed alone is within 3.1%
+of the reciprocal.
+
+7 Clusters and comparison
+=========================
+
+7.1 Grid and map
+----------------
+
+Crystal (r, col) of tower t sits at global row r and column 5t + col for t = 0
+to 3, and at global row 5 + r and column 5(t - 4) + col for t = 4 to 7. Its
+global index is ``g = 20 * row + column``, 0 to 199.
+
+The eight results of step i are written at one edge into the four map SRAMs.
+Tower t goes to ``u_map[(t mod 4 + i) mod 4]`` at address ``{X mod 2, i}``, with
+north tower t in bits [31:0] and south tower t + 4 in bits [63:32] of the same
+word. The crystal word is ``{time[15:0], energy[15:0]}``, and a flagged crystal
+is written as energy 0 and time 0, so it adds nothing to a cluster. North row
+4 and south row 0 are written at the same step, so neighbours across the
+boundary share a word. Enumerating all 200 seed positions in Python gives at
+most three reads on any one map SRAM for a 3 x 3.
+
+7.2 Seeds
+---------
+
+Crystal c is a seed when ``E_c >= max(SEED_THRESHOLD, 1)`` and, for every
+in-grid neighbour n of its 3 x 3, either ``E_c > E_n`` or ``E_c = E_n`` and
+``g_c < g_n``. Neighbours outside the 10 x 20 grid are ignored. Of two equal
+neighbours exactly one can therefore be a seed, the one with the lower index.
+
+A crystal's write step is ``5(4 - r) + col`` in a north tower and ``5r + col`` in a
+south tower. A seed's confirmation step is the largest write step over its
+in-grid 3 x 3, itself included. Seeds are ordered by (confirmation step,
+tower, g), ascending. The first eight are kept. A ninth sets the sticky flag
+ERRORS.seed_overflow, and the extra seeds are dropped.
+
+The seed threshold and the late threshold are sampled once per crossing, at the
+crossing's first map write (R+55), and carried with it to the comparison.
+
+7.3 Clusters
+------------
+
+For each kept seed, S is the sum of the energies over its in-grid 3 x 3,
+itself included, and W the sum of ``E_n * t_n`` with t signed. S is at least 1
+because the seed's energy is. The reciprocal of S gives y2 and p, and the
+cluster time is ``t_cl = (W * y2) >> (p + 16)``, saturated to signed 16 bits.
+
+7.4 Vertex bins and comparison
+------------------------------
+
+The vertex bin is ``b = z[9:6]`` of crossing X's vertex word, or 0 when the
+crossing has none. Row g of ``u_exp`` holds 16 unsigned 8-bit expected times,
+bin b in bits [8b+7 : 8b]. The difference ``dt = t_cl - 16 * exp`` is saturated
+to signed 12 bits, -2048 to 2047. The cluster is late when ``dt`` is greater than
+LATE_THRESHOLD in a signed 12-bit compare.
+
+7.5 Candidates and output slots
+-------------------------------
+
+Every kept seed gives one candidate, late or not, in seed order. The candidate word is laid out as below.
+
+=======  =================
+Bits     Field
+=======  =================
+[31]     late
+[30:23]  seed index g
+[22:12]  min(S >> 5, 2047)
+[11:0]   dt, signed
+=======  =================
+
+The slot of crossing X is sampled at edges O = R + 132 to O + 7. ``cand_frame``
+is 1 at O only. Candidate k in seed order is at O + k with ``cand_valid`` = 1 for
+k below the number of kept seeds. ``cand_data`` is 0 whenever ``cand_valid`` is 0.
+Every released crossing gives a slot with ``cand_frame``, even with no seed and
+even when every lane is out. The latency from the start of crossing X is
+therefore D + 132 core cycles.
+
+8 Configuration in traffic
+==========================
+
+The configuration that the trigger path reads lives in core_clk registers,
+written through the APB handshake and reset only by the core reset. Each
+change takes effect at a point where no crossing can see two settings, as
+listed below.
+
++--------------------------------+------------------------------------+------------------------------------------+
+| Setting                        | Takes effect                       | Seen by                                  |
++================================+====================================+==========================================+
+| CONTROL (cal_active, resync)   | in the calibration gap             | every crossing whose calibration reads   |
+|                                |                                    | start after the gap                      |
++--------------------------------+------------------------------------+------------------------------------------+
+| CAL window commit              | in the calibration gap             | as above                                 |
++--------------------------------+------------------------------------+------------------------------------------+
+| RELEASE_DELAY                  | in the calibration gap, with every | releases from the restart described      |
+|                                | lane flushed                       | below                                    |
++--------------------------------+------------------------------------+------------------------------------------+
+| SEED_THRESHOLD, LATE_THRESHOLD | at once in the core register       | every crossing whose first map write     |
+|                                |                                    | comes later, one value a crossing        |
++--------------------------------+------------------------------------+------------------------------------------+
+| EXP window commit              | in a cycle without an              | each read sees the whole old row or the  |
+|                                | expected-time read                 | whole new row                            |
++--------------------------------+------------------------------------+------------------------------------------+
+
+The core carries out one access at a time, so a commit and a swap never wait
+for the same gap. Were both pending in one gap, the commit would be applied
+first and the swap second, so that a committed row always lands in the half
+that the next swap makes active.
+
+A write of a new RELEASE_DELAY value flushes every lane and restarts the
+releases. The first crossing released with the new delay is the first Y whose
+edge V + 28Y + D lies at least 28 cycles after the last release made with the
+old delay. Crossings in between are not released and give no slot. Crossings
+already released complete with the old delay, and the crossing whose frame is
+being read at the flush is fitted with the lane flag. Each lane rejoins at the
+first or second crossing released with the new delay. A write of the current value
+changes nothing.
+
+9 Resets
+========
+
+9.1 Reset synchronizers
+-----------------------
+
+Each clock domain has its own reset, asserted asynchronously at its port and
+synchronized by ``ctt_reset_sync``. The synchronizer is two flops with
+asynchronous assertion and synchronous release, followed by two plain flops
+without reset. Its output is the domain reset, four cycles late on both
+assertion and release. Every other register takes it as a synchronous reset,
+because the PDK's scan flops have no asynchronous reset. The plain flops make
+the assertion arrive on a clock edge too, so the synchronous reset logic is
+timed as an ordinary path. Every reset therefore needs its clock running.
+
+The lanes' ``core_rst_n`` is the top's synchronized core reset. Each lane
+synchronizes its own ``rx_rst_n``, carries its rx reset into core_clk and its
+core reset into rx_clk through two-flop synchronizers.
+
+9.2 Each reset alone
+--------------------
+
+The effect of each reset, asserted alone, is listed below.
+
++--------------+----------------------------------------------------------------------------------------------+
+| Reset        | Effect                                                                                       |
++==============+==============================================================================================+
+| core_rst_n   | Core side idle, configuration to reset values, counter not aligned, no releases until the    |
+|              | next vtx_bc0, every lane OUT with read pointer 0 and history valid bits clear. Each lane's   |
+|              | write side holds its write pointer at 0 and writes nothing while it sees the core reset,     |
+|              | keeps its lock, and writes again from the next frame start. The APB side ends a pending core |
+|              | access with PSLVERR. SRAM contents are kept.                                                 |
++--------------+----------------------------------------------------------------------------------------------+
+| rx_rst_n0 to | Lane k only. Its receiver returns to HUNT with write pointer 0, and its core side sets read  |
+| rx_rst_n7    | pointer 0 and goes OUT. It rejoins at a crossing boundary after lock, and its crystals read  |
+|              | zero energy with the lane flag until its history is valid again. The other lanes keep their  |
+|              | latency.                                                                                     |
++--------------+----------------------------------------------------------------------------------------------+
+| presetn      | APB side idle, SCRATCH to 0, a pending access dropped. The held address, data and write flag |
+|              | keep their values. The core side completes what it captured and returns to idle when the     |
+|              | request is low. Core configuration is unchanged.                                             |
++--------------+----------------------------------------------------------------------------------------------+
+
+9.3 Minimum lengths
+-------------------
+
+Each reset must be held for the length below, with its clock running.
+
++--------------+--------------------+----------------------------------------------------------------------------+
+| Reset        | Minimum            | Reason                                                                     |
++==============+====================+============================================================================+
+| core_rst_n   | 40 core_clk cycles | The core synchronizer takes 4 cycles. The APB side must then see the core  |
+|              |                    | reset through its own two-flop synchronizer, which takes up to three pclk  |
+|              |                    | periods (33.7 core cycles), to end a pending access. The lanes' rx-side    |
+|              |                    | synchronizers need under 8 core cycles.                                    |
++--------------+--------------------+----------------------------------------------------------------------------+
+| rx_rst_n0 to | 16 rx_clk cycles   | The rx synchronizer takes 4 cycles, and the core side then needs its       |
+| rx_rst_n7    |                    | synchronizer of that reset and the pointer synchronizers, so that both     |
+|              |                    | pointers are at 0 before the write side runs again. 16 cycles are one      |
+|              |                    | crossing.                                                                  |
++--------------+--------------------+----------------------------------------------------------------------------+
+| presetn      | 8 pclk cycles      | The pclk synchronizer takes 4 cycles. The core side must then see the      |
+|              |                    | request fall and drop its acknowledge, and the acknowledge must pass the   |
+|              |                    | two-flop synchronizer back (2 cycles), so that both sides of the handshake |
+|              |                    | are idle at release.                                                       |
++--------------+--------------------+----------------------------------------------------------------------------+
+
+10 Clock-domain crossings
+=========================
+
+Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` and has no
+hold check. The crossings and their bounds are listed below.
+
++------------------------------------+------------------------+------------+--------------------------------------+
+| Crossing                           | From, to               | Bound (ns) | Reason                               |
++====================================+========================+============+======================================+
+| Gray write and read pointers, each | rx_clk, core_clk both  | 0.600      | specification's target, spread       |
+| bit to its first synchronizer flop | ways                   |            | within a bus 0.100                   |
++------------------------------------+------------------------+------------+--------------------------------------+
+| buffer storage through the 32-way  | rx_clk to core_clk     | 0.800      | below the least time from a write to |
+| mux                                |                        |            | its pointer's first use on the read  |
+|                                    |                        |            | side, one core period                |
++------------------------------------+------------------------+------------+--------------------------------------+
+| lock status, rx reset, core reset  | between rx_clk and     | 0.600      | two-flop synchronizers               |
+|                                    | core_clk               |            |                                      |
++------------------------------------+------------------------+------------+--------------------------------------+
+| APB request and held address,      | pclk to core_clk       | 0.800      | held from before the request rises,  |
+| data, write flag                   |                        |            | captured after two core cycles       |
++------------------------------------+------------------------+------------+--------------------------------------+
+| acknowledge and held reply         | core_clk to pclk       | 5.000      | held from before the acknowledge     |
+|                                    |                        |            | rises, captured after two pclk       |
+|                                    |                        |            | cycles                               |
++------------------------------------+------------------------+------------+--------------------------------------+
+| core reset to the APB side         | core_clk to pclk       | 5.000      | two-flop synchronizer                |
++------------------------------------+------------------------+------------+--------------------------------------+
+
+11 Floorplan
+============
+
+The figures in this section are first estimates from the planned lane size.
+They are derived again from the first synthesis, which also sets SAMPLES.
+
+11.1 Lane outline
+-----------------
+
+The lane is planned at 30,000 cells, about 4,230 um² of cell area. At 58%
+utilization this needs about 7,300 um², laid out as about 110 x 65.88 um. The
+height is 244 rows of 0.27 um, an even count, so the mirrored copies keep the
+rail pattern. Link pins are on the outer edge and every other pin on the inner
+edge, which faces the centre band. The lane routes on M1 to M6.
+
+11.2 Die
+--------
+
+Four lanes sit along the north edge as one group, placed R0, with 12 um
+channels. The south lanes are the same abstract mirrored (MX), in two pairs
+around the PLL keep-out at mid south edge. The keep-out is 45 x 45 um with a
+5 um halo, so it takes 55 um of the south edge. Only power runs over it. The
+die width is set by the south edge as below.
+
+===========================  ==========  ==========
+South edge item              Count       Width (um)
+===========================  ==========  ==========
+edge margin                  2 x 5       10
+lanes 4 to 7                 4 x 110     440
+channel inside each pair     2 x 10      20
+clearance from pair to halo  2 x 10      20
+keep-out with halo           45 + 2 x 5  55
+die width                                545
+===========================  ==========  ==========
+
+The die height is set as below.
+
+=====================  ===========
+Item                   Height (um)
+=====================  ===========
+edge margins           10
+north and south lanes  131.76
+centre band            106.24
+die height             248
+=====================  ===========
+
+The die is therefore about 545 x 248 um, a ratio of 2.2 to 1. The north group
+is 476 um wide and leaves 34.5 um at each end. The clearance between lane 5 and
+the halo carries the clock trunk.
+
+11.3 Macros
+-----------
+
+The SRAMs are placed in the centre band as listed below. The top routes on M1 to M7.
+
++--------------------+--------------------+---------------+----------------------------------------------------+
+| Instances          | Macro              | Size (um)     | Place                                              |
++====================+====================+===============+====================================================+
+| u_cal0 to u_cal3   | fakeram7_64x256    | 33.25 x 46.8  | north row of the band, each under its lane         |
++--------------------+--------------------+---------------+----------------------------------------------------+
+| u_cal4 to u_cal7   | fakeram7_64x256    | 33.25 x 46.8  | south row of the band, each over its lane          |
++--------------------+--------------------+---------------+----------------------------------------------------+
+| u_map0 to u_map3   | fakeregfile_64x64  | 8.36 x 28.0   | band centre above the PLL                          |
++--------------------+--------------------+---------------+----------------------------------------------------+
+| u_exp              | fakeram_256x128    | 16.72 x 84.0  | band centre above the PLL                          |
++--------------------+--------------------+---------------+----------------------------------------------------+
+
+The two rows of calibration SRAMs take 93.6 um of the band's height and leave
+about 12.6 um between them for the clock spine and the calibration buses. The
+calibration SRAMs of lanes 1, 2, 5 and 6 sit toward the outer end of their
+lane's span, to keep the centre free for the map SRAMs and ``u_exp``. The
+aligner, seed and cluster logic sit in the centre with them, the APB and
+vertex logic at the west end and the output logic at the east end.
+
+The calibration path is the SRAM read at edge 0, the top's output register at
+edge 1, the lane's port register at edge 2 and the fit's input register at
+edge 3. Every hop is under 120 um.
+
+11.4 Pins by edge
+-----------------
+
+The pins are placed by edge as listed below.
+
+=====  =============================================================  =====
+Edge   Pins                                                           Count
+=====  =============================================================  =====
+north  link ports of lanes 0 to 3, over each lane                     140
+south  link ports of lanes 4 to 7, core_clk, core_rst_n               142
+west   APB3, vertex, scan_clk, scan_mode, scan_en, scan_in, scan_out  174
+east   candidates                                                     34
+=====  =============================================================  =====
+
+The core_clk pin is the PLL pin beside the keep-out. Each lane has 35 pins on
+its outer edge and, at SAMPLES = 4, 253 on its inner edge.
+
+12 Clock distribution
+=====================
+
+The core_clk root is the core_clk pin beside the keep-out. The trunk runs north
+between lane 5 and the keep-out to the middle of the band, and the spine runs
+east and west along the band between the two SRAM rows. Trunk and spine use M6
+and M7 with a double-width, double-spacing rule and strong repeaters about
+150 um apart. North and south lane pins lie at equal distance from the spine.
+The far path, from the root to lane 7's pin, is about 420 um.
+
+The core_clk budgets are listed below. Insertion is measured at SS with the 5% late derate, and at FF.
+
+=====================================  ===========
+Part                                   Budget (ps)
+=====================================  ===========
+root to lane pins                      330
+inside the lane, clock gates included  230
+total                                  560
+total with 5% late derate              588
+limit                                  600
+skew over every core_clk register      100
+=====================================  ===========
+
+The top's own registers are delayed to the lanes' internal latency, read from
+the lane timing views, so the skew holds over the flat block. The SRAM clock
+pins are taken about 50 ps ahead of the registers that drive them, inside the
+skew budget, because the macros' derated hold of 55 ps exceeds a register's
+clock-to-output at FF. Hold cells are added only where that is not enough.
+
+Each rx clock has a compact tree in its lane's outer part, with insertion of
+350 ps or less from the lane pin and skew of 80 ps or less. The rx_data capture
+registers take an early branch of that tree, which keeps the hold delay that
+the 50 ps minimum input delay needs to a few cells a bit. The pointer
+registers and first synchronizer stages of both Gray buses sit as one group
+where the rx and core trees meet.
+
+In shift mode scan_clk reaches every register through the clock muxes
+``u_core_clk_mux``, ``u_pclk_mux`` and each lane's ``u_rx_clk_mux``. Clock gates are
+ICG cells behind ``ctt_clock_gate``.
+
+13 Power
+========
+
+The lane's grid runs from the cell rails up to M6 straps, which are its supply
+pins. The top adds M7 straps over the whole die and an M8 and M9 mesh fed at
+bump positions on M9. The static IR-drop limit of 3% per rail is shared out as
+below, because the drops of the two levels add.
+
+=====  =============
+Level  IR drop share
+=====  =============
+lane   1.0%
+top    2.0%
+total  3.0%
+=====  =============
+
+The lane's own analysis is fed at the points where the top's M7 straps cross
+its M6 pins, so no part of the grid falls outside both shares. The SRAM powers
+used in the analysis are listed below.
+
+=================  ==========  =====
+Macro              Power (mW)  Count
+=================  ==========  =====
+fakeram7_64x256    3.0         8
+fakeregfile_64x64  2.0         4
+fakeram_256x128    1.0         1
+=================  ==========  =====
+
+14 Scan
+=======
+
+Each lane has four scan chains, ``scan_in[4k+3:4k]`` to ``scan_out[4k+3:4k]`` for
+lane k, and the top has four, chains 32 to 35. Lane scan ports are on the
+lane's inner edge and all top scan ports on the west edge. Chains are ordered
+by clock tree, with a lockup latch where a chain changes tree. No chain ends on
+the first stage of a synchronizer, and synchronizer and reset-synchronizer
+registers stay out of the chains. Every ICG cell has its test enable on
+``scan_en``. The RTL ties the scan outputs to 0, and chains are stitched in
+synthesis.
+
+15 Targets
+==========
+
+The block's targets are listed below. Timing holds at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
+
+==============================================  ==========================
+Target                                          Limit
+==============================================  ==========================
+core_clk insertion from the PLL pin             600 ps
+core_clk skew                                   100 ps
+rx_clk insertion from the lane pin              350 ps
+rx_clk skew                                     80 ps
+Gray bit to first synchronizer flop, SS and FF  600 ps
+Gray spread within a bus, SS and FF             100 ps
+calibration SRAM read to fit input              4 core cycles
+crossing interval in the workload               28 core cycles
+deskew, offsets 0 to 24 words at random phases  model-exact at one latency
+SLVT cells                                      28%
+static IR drop per rail                         3%
+==============================================  ==========================
+
+16 Size estimates
+=================
+
+The estimates below are first estimates at SAMPLES = 4. SAMPLES itself is set
+from the first synthesis, planned at 4 and accepted from 3 to 5, and the
+floorplan figures of section 11 are derived again from it.
+
++------------------+----------+--------------------------------------------------------------------------------+
+| Part             | Cells    | Main contents                                                                  |
++==================+==========+================================================================================+
+| lane             | 30,000   | eight signed 17 x 16 products, the reciprocal's four multiplies and the time   |
+|                  |          | multiply (about half), the history (1,600 registers and a 25-way window mux),  |
+|                  |          | the staging register (400), the buffer (1,120)                                 |
++------------------+----------+--------------------------------------------------------------------------------+
+| top, own logic   | 16,000   | plus about one hold cell for each SRAM input that the clock plan does not      |
+|                  |          | cover                                                                          |
++------------------+----------+--------------------------------------------------------------------------------+
+
+17 Protocol models
+==================
+
+The alignment protocol is model-checked in Murphi before its RTL is written.
+The models stand in ``model/murphi`` and run with ``make model``, outside CI.
+``link_protocol.m`` models frame lock, the buffer pointers, release, flush,
+rejoin and each reset as messages, and treats a message that a state does not
+expect as an error. ``buffer_pipeline.m`` follows the buffer and the release
+pipeline cycle by cycle, with the read pacing, the synchronizer stages and the
+head register, at both ends of the release-delay range. Both check that every
+popped word is the one written for it, in order, that a fill error is raised
+on a true overwrite only, and that every lane rejoins without deadlock.
+
+17.1 Protocol model results
+---------------------------
+
+Results are recorded here when the models have run.
