@@ -1,0 +1,43 @@
+# ----------------------------------------------------------------------------
+# ctt_top.toml : sign-off configuration of the block top
+# ----------------------------------------------------------------------------
+include = "signoff/ctt_top.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/ctt_top/synth/ctt_top.v"
+def   = "build/ctt_top/final/ctt_top.def"
+gds   = "build/ctt_top/final/ctt_top.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/ctt_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ctt_top.shift.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "ctt_lane"
+lef  = "build/ctt_lane/views/ctt_lane.lef"
+gds  = "build/ctt_lane/final/ctt_lane.gds"
+lib  = { slow = "build/ctt_lane/views/ctt_lane_SS.lib", typical = "build/ctt_lane/views/ctt_lane_TT.lib", fast = "build/ctt_lane/views/ctt_lane_FF.lib" }
