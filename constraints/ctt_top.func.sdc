@@ -74,8 +74,8 @@ set_output_delay {*}$apb_reference -min 0    $apb_outputs
 source $constraints_dir/scan_func.sdc
 
 # The chain ports stand on the west edge and carry nothing in this mode, so
-# scan_in gets the whole period to reach the farthest lane.
-set_input_delay  {*}$core_reference -max 0 [get_ports scan_in[*]]
+# scan_in gets all but 100 ps of the period to reach the farthest lane.
+set_input_delay  {*}$core_reference -max 100 [get_ports scan_in[*]]
 set_input_delay  {*}$core_reference -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$core_reference -max 0 [get_ports scan_out[*]]
 set_output_delay {*}$core_reference -min 0 [get_ports scan_out[*]]

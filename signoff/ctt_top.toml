@@ -11,6 +11,33 @@ def   = "build/ctt_top/final/ctt_top.def"
 gds   = "build/ctt_top/final/ctt_top.gds"
 
 # ============================================================================
+# Port budgets
+# ============================================================================
+# The specification's budgets cover the link, vertex, candidate and APB
+# ports. Scan ports shift only in shift mode, so in the functional mode
+# scan_in keeps a token budget that leaves the farthest lane most of the
+# period; the static and reset ports get the same driver and load.
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 0.1]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# ============================================================================
 # Modes
 # ============================================================================
 [[mode]]
