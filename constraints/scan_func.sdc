@@ -6,7 +6,10 @@ set scan_inputs [get_pins -of_objects [get_cells * -filter "ref_name =~ SDFH*"] 
 # scan_en is held at 0 in this mode, so no flop reaches another through a
 # scan input, and the chain outputs carry no data. The same paths are timed
 # on scan_clk in shift mode. A chain stays on one clock tree from flop to
-# flop, so these paths never cross clocks.
+# flop, so these paths never cross clocks. Proof that the path is false:
+# the scan flop's function ignores SI while SE is 0, and
+# scripts/check_floorplan.tcl checks on every placed layout that each SE pin
+# hangs on the scan_en port through buffers alone.
 set_false_path -from [all_registers -edge_triggered] -to $scan_inputs
 set_false_path -to [get_ports scan_out[*]]
 

@@ -284,6 +284,47 @@ foreach index $chain_ports {
 result "chain count" [expr {$complete == [llength $chain_ports] && $chained == $scan_flops}] \
     "$complete of [llength $chain_ports] chains, $chained of $scan_flops scan flops chained"
 
+# Every scan flop's SE and every clock gate's SE hangs on the scan_en port
+# through buffers only. The functional constraints rely on it: with scan_en
+# held at 0, no SI pin reaches its flop.
+set enable_nets [list [[$block findBTerm scan_en] getNet]]
+set enabled 0
+set lanes_enabled 0
+set inverted {}
+for {set depth 0} {$depth < 64 && [llength $enable_nets]} {incr depth} {
+    set further {}
+    foreach net $enable_nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set pin  [[$iterm getMTerm] getName]
+            set cell [[$inst getMaster] getName]
+            if {[regexp {^(SDFH|ICG)} $cell] && $pin eq "SE"} {
+                incr enabled
+            } elseif {$cell eq "ctt_lane" && $pin eq "scan_en"} {
+                incr lanes_enabled
+            } elseif {[regexp {^(BUF|HB)} $cell] && $pin eq "A"} {
+                lappend further [[$inst findITerm Y] getNet]
+            } elseif {[$iterm isInputSignal]} {
+                lappend inverted "[$inst getName]/$pin"
+            }
+        }
+    }
+    set enable_nets $further
+}
+set enable_pins 0
+set lanes 0
+foreach inst [$block getInsts] {
+    set cell [[$inst getMaster] getName]
+    if {[regexp {^(SDFH|ICG)} $cell]} {
+        incr enable_pins
+    } elseif {$cell eq "ctt_lane"} {
+        incr lanes
+    }
+}
+result "scan enable tree" \
+    [expr {$enabled == $enable_pins && $lanes_enabled == $lanes && [llength $inverted] == 0}] \
+    "$enabled of $enable_pins SE pins and $lanes_enabled of $lanes lane pins on scan_en through buffers, [llength $inverted] other loads [lrange $inverted 0 3]"
+
 # ============================================================================
 # Routing layers
 # ============================================================================

@@ -9,8 +9,8 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros only, with the power grid left out
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/names" visible true
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+# Cells and macros, with the power grid left out
+save_image -width $::env(PICTURE_WIDTH) \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $::env(PICTURE_PNG)
