@@ -181,24 +181,26 @@ module ctt_lane
     logic [32:0]        read_word;
     logic               lap_mismatch;
     logic               head_present;
+    logic               head_overwritten;
     logic               pop;
 
     lane_ebuf u_ebuf (
-        .write_clk     (rx_clock),
-        .write_rst_n   (rx_reset_n),
-        .write_flush   (~core_rst_rx),
-        .write_enable  (write_enable),
-        .write_data    (write_data),
-        .read_clk      (core_clk),
-        .read_clear    (~core_rst_q | ~link_up_sync),
-        .pop           (pop),
-        .empty         (buffer_empty),
-        .read_word     (read_word),
-        .lap_mismatch  (lap_mismatch),
-        .head_present  (head_present),
-        .head_valid    (aln_head_valid),
-        .head_crossing (aln_head_crossing),
-        .scan_en       (scan_en)
+        .write_clk        (rx_clock),
+        .write_rst_n      (rx_reset_n),
+        .write_flush      (~core_rst_rx),
+        .write_enable     (write_enable),
+        .write_data       (write_data),
+        .read_clk         (core_clk),
+        .read_clear       (~core_rst_q | ~link_up_sync),
+        .pop              (pop),
+        .empty            (buffer_empty),
+        .read_word        (read_word),
+        .lap_mismatch     (lap_mismatch),
+        .head_present     (head_present),
+        .head_overwritten (head_overwritten),
+        .head_valid       (aln_head_valid),
+        .head_crossing    (aln_head_crossing),
+        .scan_en          (scan_en)
     );
 
     // ------------------------------------------------------------------------
@@ -209,29 +211,30 @@ module ctt_lane
     logic [16*CRYSTALS-1:0] history_samples;
 
     lane_unpack u_unpack (
-        .clk             (core_clk),
-        .rst_n           (core_rst_q),
-        .start           (aln_start_q),
-        .crossing        (aln_crossing_q),
-        .read            (aln_read_q),
-        .flush           (aln_flush_q),
-        .tower           (cfg_tower_q),
-        .link_locked     (link_locked),
-        .empty           (buffer_empty),
-        .read_word       (read_word),
-        .lap_mismatch    (lap_mismatch),
-        .head_present    (head_present),
-        .head_valid      (aln_head_valid),
-        .head_crossing   (aln_head_crossing),
-        .pop             (pop),
-        .history_shift   (history_shift),
-        .history_good    (history_good),
-        .history_samples (history_samples),
-        .aligned         (aln_aligned),
-        .fill_error      (aln_fill_error),
-        .frame_error     (sts_frame_error),
-        .crc_error       (sts_crc_error),
-        .scan_en         (scan_en)
+        .clk              (core_clk),
+        .rst_n            (core_rst_q),
+        .start            (aln_start_q),
+        .crossing         (aln_crossing_q),
+        .read             (aln_read_q),
+        .flush            (aln_flush_q),
+        .tower            (cfg_tower_q),
+        .link_locked      (link_locked),
+        .empty            (buffer_empty),
+        .read_word        (read_word),
+        .lap_mismatch     (lap_mismatch),
+        .head_present     (head_present),
+        .head_overwritten (head_overwritten),
+        .head_valid       (aln_head_valid),
+        .head_crossing    (aln_head_crossing),
+        .pop              (pop),
+        .history_shift    (history_shift),
+        .history_good     (history_good),
+        .history_samples  (history_samples),
+        .aligned          (aln_aligned),
+        .fill_error       (aln_fill_error),
+        .frame_error      (sts_frame_error),
+        .crc_error        (sts_crc_error),
+        .scan_en          (scan_en)
     );
 
     always_ff @(posedge core_clk) begin

@@ -19,6 +19,7 @@ module lane_ebuf
     output logic [32:0]        read_word,
     output logic               lap_mismatch,
     output logic               head_present,
+    output logic               head_overwritten,
     output logic               head_valid,
     output logic [11:0]        head_crossing,
 
@@ -135,31 +136,39 @@ module lane_ebuf
     // ------------------------------------------------------------------------
     // Head register, loaded for the entry at the next read pointer
     // ------------------------------------------------------------------------
-    logic [32:4]        step_entry;
+    logic [ENTRY_W-1:4] step_entry;
     logic               entry_sync;
     logic               step_sync;
     logic               next_present;
     logic               next_first;
     logic               next_sync;
+    logic               next_lap;
+    logic               next_overwritten;
     logic [11:0]        next_crossing;
 
-    assign step_entry    = storage[read_pointer_step[ADDRESS_W-1:0]][32:4];
-    assign entry_sync    = (read_entry[31:16] == SYNC_WORD);
-    assign step_sync     = (step_entry[31:16] == SYNC_WORD);
-    assign next_present  = (write_pointer_seen != read_pointer_next);
-    assign next_first    = pop ? step_entry[32] : read_entry[32];
-    assign next_sync     = pop ? step_sync : entry_sync;
-    assign next_crossing = pop ? step_entry[15:4] : read_entry[15:4];
+    assign step_entry       = storage[read_pointer_step[ADDRESS_W-1:0]][ENTRY_W-1:4];
+    assign entry_sync       = (read_entry[31:16] == SYNC_WORD);
+    assign step_sync        = (step_entry[31:16] == SYNC_WORD);
+    assign next_present     = (write_pointer_seen != read_pointer_next);
+    assign next_first       = pop ? step_entry[32] : read_entry[32];
+    assign next_sync        = pop ? step_sync : entry_sync;
+    assign next_lap         = pop ? step_entry[ENTRY_W-1] : read_entry[ENTRY_W-1];
+    assign next_overwritten = next_lap ^ read_pointer_next[ADDRESS_W];
+    assign next_crossing    = pop ? step_entry[15:4] : read_entry[15:4];
 
+    // A head from a later lap than the read pointer was written over before
+    // it was read, so it is flagged for discard and never shown as word 0
     always_ff @(posedge read_clk) begin
         if (read_clear) begin
-            head_present  <= 1'b0;
-            head_valid    <= 1'b0;
-            head_crossing <= '0;
+            head_present     <= 1'b0;
+            head_overwritten <= 1'b0;
+            head_valid       <= 1'b0;
+            head_crossing    <= '0;
         end else begin
-            head_present  <= next_present;
-            head_valid    <= next_present & next_first & next_sync;
-            head_crossing <= next_present ? next_crossing : 12'd0;
+            head_present     <= next_present;
+            head_overwritten <= next_present & next_overwritten;
+            head_valid       <= next_present & next_first & next_sync & ~next_overwritten;
+            head_crossing    <= next_present ? next_crossing : 12'd0;
         end
     end
 

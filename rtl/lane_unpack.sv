@@ -22,6 +22,7 @@ module lane_unpack
     input  logic [32:0]          read_word,
     input  logic                 lap_mismatch,
     input  logic                 head_present,
+    input  logic                 head_overwritten,
     input  logic                 head_valid,
     input  logic [11:0]          head_crossing,
     output logic                 pop,
@@ -78,17 +79,14 @@ module lane_unpack
     assign read_now    = read & aligned_now;
     assign underflow   = read_now & empty;
     assign pop_read    = read_now & ~empty;
-    assign overwrite   = pop_read & lap_mismatch;
-    assign fill_now    = underflow | overwrite;
-
-    // Only reads of an aligned lane report fill errors. Discards while out
-    // may pass entries that were written over while the head waited, and
-    // those words are dropped anyway.
-
     // No discard in the decision cycle, because the due crossings are one cycle late
     assign head_due = head_valid & ((head_crossing == due1_q) | (head_crossing == due2_q));
     assign discard  = ~aligned_now & ~start & head_present & ~head_due;
     assign pop      = rst_n & (pop_read | discard);
+
+    // Overwritten entries, on an aligned read or an out-of-alignment discard
+    assign overwrite   = (pop_read & lap_mismatch) | (discard & head_overwritten);
+    assign fill_now    = underflow | overwrite;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
