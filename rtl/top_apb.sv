@@ -107,7 +107,7 @@ module top_apb (
     logic [15:2] held_addr;
     logic [31:0] held_wdata;
     logic        held_write;
-    logic        setup;
+    logic        accept;
 
     typedef enum logic [1:0] {
         IDLE,
@@ -118,10 +118,13 @@ module top_apb (
 
     state_t state;
 
-    assign setup = psel & ~penable & (state == IDLE);
+    // An access is also taken in its access phase, because a setup phase
+    // that fell inside the pclk reset release was never seen and the master
+    // then waits with penable high
+    assign accept = psel & (state == IDLE);
 
     always_ff @(posedge pclk) begin
-        if (setup) begin
+        if (accept) begin
             held_addr  <= paddr[15:2];
             held_wdata <= pwdata;
             held_write <= pwrite;
@@ -146,7 +149,7 @@ module top_apb (
         end else begin
             case (state)
                 IDLE: begin
-                    if (setup) begin
+                    if (accept) begin
                         if (select_core && core_rst_sync_n) begin
                             state <= ack_sync ? ACK_WAIT : REQUEST;
                             req   <= ~ack_sync;
@@ -208,7 +211,7 @@ module top_apb (
     always_ff @(posedge pclk) begin
         if (!prst_n) begin
             scratch <= '0;
-        end else if (setup && pwrite && select_scratch) begin
+        end else if (accept && pwrite && select_scratch) begin
             scratch <= pwdata;
         end
     end
