@@ -161,24 +161,39 @@ module top_aligner (
     // Release counter
     // ------------------------------------------------------------------------
     // After edge E the release counter holds position(E+2) - D. On alignment
-    // and on a new delay it restarts from the crossing counter and holds for
-    // D-3 cycles, so a crossing that began before the restart is not released.
-    logic        restart;
-    logic        apply_q;
-    logic [8:0]  restart_delay;
-    logic [8:0]  hold;
-    logic        running;
-    logic [4:0]  release_phase;
-    logic [11:0] release_number;
-    logic [4:0]  release_slot;
-    logic        release_open;
-    logic        release_now;
-    logic        read_now;
+    // it starts from the crossing counter and holds for D-3 cycles, so no
+    // crossing before V is released. A new delay moves it by the change in D
+    // instead of restarting it: a longer delay holds it for the difference, so
+    // released crossings are never released again and none is skipped, and a
+    // shorter one sets it to position(E-2) - (D-4), skipping what lies behind.
+    logic               align_restart;
+    logic               delay_restart;
+    logic               restart;
+    logic               apply_q;
+    logic [8:0]         restart_delay;
+    logic [8:0]         delay_used;
+    logic [4:0]         lag_crossings;
+    logic [4:0]         lag_phase;
+    logic signed [10:0] lag;
+    logic [8:0]         hold;
+    logic               running;
+    logic [4:0]         release_phase;
+    logic [11:0]        release_number;
+    logic [4:0]         release_slot;
+    logic [4:0]         release_age;
+    logic               release_open;
+    logic               release_now;
+    logic               read_now;
 
-    assign restart       = (~aligned & bc0_seen) | (aligned & apply_q);
+    assign align_restart = ~aligned & bc0_seen;
+    assign delay_restart = aligned & apply_q;
+    assign restart       = align_restart | delay_restart;
     assign running       = aligned & (hold == 9'd0);
-    assign release_now   = running & (release_phase == 5'd0);
     assign read_now      = running & READ_PATTERN[release_phase] & (release_open | release_now);
+
+    // A shorter delay can bring a crossing start closer than 28 cycles to the
+    // last release, and that crossing is not released
+    assign release_now = running & (release_phase == 5'd0) & (release_age >= 5'(PHASE_LAST));
 
     // The restart waits one cycle so that restart_delay holds the new value
     always_ff @(posedge clk) begin
@@ -191,7 +206,31 @@ module top_aligner (
 
     always_ff @(posedge clk) begin
         restart_delay <= release_delay - 9'd3;
+        lag_crossings <= 5'((release_delay - 9'd4) / 9'd28);
+        lag_phase     <= 5'((release_delay - 9'd4) % 9'd28);
     end
+
+    always_ff @(posedge clk) begin
+        if (restart) begin
+            delay_used <= restart_delay;
+        end
+    end
+
+    // Cycles still to hold after a delay change, hold + D_new - D_old
+    assign lag = $signed({2'b00, hold}) + $signed({2'b00, restart_delay}) - $signed({2'b00, delay_used});
+
+    // Crossing counter less D-4, for a shorter delay
+    logic        jump_borrow;
+    logic [4:0]  jump_crossings;
+    logic [4:0]  jump_phase;
+    logic [11:0] jump_number;
+    logic [4:0]  jump_slot;
+
+    assign jump_borrow    = (phase < lag_phase);
+    assign jump_crossings = lag_crossings + 5'(jump_borrow);
+    assign jump_phase     = jump_borrow ? phase + 5'(ctt_pkg::CROSSING_CYCLES) - lag_phase : phase - lag_phase;
+    assign jump_number    = (number < 12'(jump_crossings)) ? number + 12'(ctt_pkg::ORBIT_CROSSINGS) - 12'(jump_crossings) : number - 12'(jump_crossings);
+    assign jump_slot      = slot - jump_crossings;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -199,11 +238,18 @@ module top_aligner (
             release_phase  <= '0;
             release_number <= '0;
             release_slot   <= '0;
-        end else if (restart) begin
+        end else if (align_restart) begin
             hold           <= restart_delay;
             release_phase  <= phase_next;
             release_number <= number_next;
             release_slot   <= slot_next;
+        end else if (delay_restart && lag > 11'sd0) begin
+            hold           <= 9'(lag - 11'sd1);
+        end else if (delay_restart) begin
+            hold           <= '0;
+            release_phase  <= jump_phase;
+            release_number <= jump_number;
+            release_slot   <= jump_slot;
         end else if (hold != 9'd0) begin
             hold <= hold - 9'd1;
         end else if (release_phase == 5'(PHASE_LAST)) begin
@@ -212,6 +258,17 @@ module top_aligner (
             release_slot   <= release_slot + 5'd1;
         end else begin
             release_phase <= release_phase + 5'd1;
+        end
+    end
+
+    // Cycles since the last release, held at 31
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            release_age <= '1;
+        end else if (release_now) begin
+            release_age <= '0;
+        end else if (release_age != '1) begin
+            release_age <= release_age + 5'd1;
         end
     end
 
