@@ -164,8 +164,8 @@ period (535 ps) for its share of every path and leave the rest to the lane.
 +--------------------+------+--------+-----------+--------+------------------+--------------------------------+
 
 The link pins of a lane lie at the die edge, with 5 um of top wiring between,
-so the lane takes the top's link budget unchanged. CAL_W is 156 at
-SAMPLES = 4.
+so the lane takes the top's link budget unchanged. CAL_W is 188 at
+SAMPLES = 5.
 
 4 Port timing
 =============
@@ -372,7 +372,10 @@ the same bit meet in one core cycle, the bit stays set.
 ----------------
 
 The two windows reach ``u_exp`` and the shadow half of the calibration SRAMs.
-Their addresses are listed below.
+A calibration row of CAL_W bits is reached as W = ceil(CAL_W / 32) words, which
+equals SAMPLES + 1 for every SAMPLES from 3 to 5. At SAMPLES = 5 the window has
+W = 6 words, and the pedestal and time offset lie in word 5 (row bits [187:160]).
+The addresses are listed below.
 
 +----------------------------------+------------------------------------+--------------------------------------+
 | Window                           | Index ranges                       | Word w holds                         |
@@ -381,21 +384,22 @@ Their addresses are listed below.
 |                                  |                                    | u_exp                                |
 +----------------------------------+------------------------------------+--------------------------------------+
 | CAL, 0x8000 + 1024k + 32c + 4w   | k = 0 to 7, c = 0 to 24, w = 0 to  | bits [32w+31 : 32w] of row c of the  |
-|                                  | 4                                  | shadow half of lane k's calibration  |
+|                                  | W - 1                              | shadow half of lane k's calibration  |
 |                                  |                                    | SRAM                                 |
 +----------------------------------+------------------------------------+--------------------------------------+
-| CAL, w = 5 to 7                  | as above                           | reads 0, writes ignored              |
+| CAL, w = W to 7                  | as above                           | reads 0, writes ignored              |
 +----------------------------------+------------------------------------+--------------------------------------+
 
 Addresses with g above 199 or c above 24 answer PSLVERR. Neither SRAM has a
 write mask, so writes go through a row staging register, one for the CAL
 window shared by every lane and one for the EXP window. A write of a word
-below the last one (CAL w < 4, EXP w < 3) goes to the staging register. A
-write of the last word commits the staged words and this word as one row to
-the addressed row, with CAL bits [255:160] written as 0. The staging register
-keeps the last value written to each word position, whatever row that write
-addressed, and cannot be read. A read returns the word from the SRAM row, the
-shadow half for CAL.
+below the last one (CAL w < W - 1, EXP w < 3) goes to the staging register. A
+write of the last word (CAL w = W - 1, EXP w = 3) commits the staged words and
+this word as one row to the addressed row, with CAL bits [255:32W] written as
+0, which are bits [255:192] at SAMPLES = 5. The staging register keeps the last
+value written to each word position, whatever row that write addressed, and
+cannot be read. A read returns the word from the SRAM row, the shadow half for
+CAL.
 
 6 Requests on one resource
 ==========================
@@ -465,18 +469,19 @@ never meet each other.
 
 No port accepts a transfer while the logic behind it is in reset. The outcome
 of traffic during each reset and in the first cycle after it is listed below.
-Each reset is synchronized with a four-cycle delay on assertion and release,
-and its minimum length and effect are given in section 9 of the Yaounde-CTT
-block specification.
+Each domain reset is asserted at the second clock edge after its port reset
+falls and released at the fourth or fifth edge after it rises. The minimum
+lengths and effects are given in section 9 of the Yaounde-CTT block
+specification.
 
 +--------------+------------------------------------------------+------------------------------------------------+
 | Reset        | During the reset                               | First cycle after and later                    |
 +==============+================================================+================================================+
-| presetn      | Once the APB side is in reset, four pclk       | An access presented before the pclk            |
-|              | cycles after presetn falls, pready and pslverr | synchronizer releases waits with pready low    |
-|              | are 0 and no access is accepted. A pending     | and is then carried out normally, with up to 4 |
-|              | access is dropped, and the master sees no      | more wait states. A core access also waits     |
-|              | completion. A core write whose request had     | until the acknowledge of a dropped access has  |
+| presetn      | Once the APB side is in reset, from the third  | An access presented before the pclk            |
+|              | pclk edge after presetn falls, pready and      | synchronizer releases waits with pready low    |
+|              | pslverr are 0 and no access is accepted. A     | and is then carried out normally, with up to 4 |
+|              | pending access is dropped, and the master sees | more wait states. A core access also waits     |
+|              | no completion. A core write whose request had  | until the acknowledge of a dropped access has  |
 |              | been raised before that is carried out once,   | fallen.                                        |
 |              | whole, because the held address and data are   |                                                |
 |              | not reset and the core captured them at the    |                                                |

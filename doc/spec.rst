@@ -51,10 +51,27 @@ u_output   top_output   candidate slots at fixed latency
 u_apb      top_apb      APB3 slave and the handshake into core_clk
 =========  ===========  =====================================================
 
-The window length is the package parameter ``SAMPLES`` in ``ctt_pkg``. It is
-planned at 4, and 3 to 5 are accepted. It sets the calibration row width
-``CAL_W = 32 * SAMPLES + 28``, which is 156 bits at 4, so the eight lanes take
-1,248 calibration bits a cycle.
+The window length is the package parameter ``SAMPLES`` in ``ctt_pkg``, and
+values from 3 to 5 are accepted. It sets the calibration row width
+``CAL_W = 32 * SAMPLES + 28``. The block is built with SAMPLES = 5, which gives
+CAL_W = 188 bits, so the eight lanes take 1,504 calibration bits a cycle.
+
+1.1 Window length
+-----------------
+
+SAMPLES was set from the first synthesis of the lane, run with one script at
+the ASAP7 SS corner with RVT and LVT cells at each accepted value. The lane was
+planned at about 30,000 cells. The counts are listed below.
+
+=======  =====  ==========
+SAMPLES  CAL_W  Lane cells
+=======  =====  ==========
+3        124    24,271
+4        156    27,298
+5        188    30,562
+=======  =====  ==========
+
+SAMPLES = 5 comes nearest the planned size and is therefore used.
 
 2 Clocks and modes
 ==================
@@ -352,8 +369,11 @@ crossing SAMPLES - 1 after the one at which the lane rejoins.
 ----------------------------------
 
 A calibration row occupies the low CAL_W bits of a 256-bit calibration SRAM
-word. The bits above CAL_W are written as given and ignored. The fields are
-listed below, with s from 0 to SAMPLES - 1.
+word. It is written through the CAL window as SAMPLES + 1 words of 32 bits
+(section 5.3 of the Yaounde-CTT interface specification). Bits from CAL_W up to
+the top of the last word are written as given and ignored by the fit, and the
+bits above the last word are written as 0. The fields are listed below, with s
+from 0 to SAMPLES - 1.
 
 =====================  ==================================  ===========
 Field                  Bits                                Type
@@ -594,8 +614,13 @@ changes nothing.
 Each clock domain has its own reset, asserted asynchronously at its port and
 synchronized by ``ctt_reset_sync``. The synchronizer is two flops with
 asynchronous assertion and synchronous release, followed by two plain flops
-without reset. Its output is the domain reset, four cycles late on both
-assertion and release. Every other register takes it as a synchronous reset,
+without reset. Its output is the domain reset. When the port reset is asserted
+the first two flops are cleared at once and the plain flops follow, so the
+domain reset is asserted at the second clock edge after the port reset. On
+release a one passes through all four flops, so the domain reset is released
+at the fourth edge after the port reset rises, or the fifth when the first flop
+resolves late. The domain reset therefore lasts about two cycles longer than
+the port reset. Every other register takes it as a synchronous reset,
 because the PDK's scan flops have no asynchronous reset. The plain flops make
 the assertion arrive on a clock edge too, so the synchronous reset logic is
 timed as an ordinary path. Every reset therefore needs its clock running.
@@ -636,20 +661,23 @@ Each reset must be held for the length below, with its clock running.
 +--------------+--------------------+----------------------------------------------------------------------------+
 | Reset        | Minimum            | Reason                                                                     |
 +==============+====================+============================================================================+
-| core_rst_n   | 40 core_clk cycles | The core synchronizer takes 4 cycles. The APB side must then see the core  |
-|              |                    | reset through its own two-flop synchronizer, which takes up to three pclk  |
-|              |                    | periods (33.7 core cycles), to end a pending access. The lanes' rx-side    |
-|              |                    | synchronizers need under 8 core cycles.                                    |
+| core_rst_n   | 40 core_clk cycles | The core reset is asserted from the second edge after the fall to the      |
+|              |                    | fourth after the rise, 42 cycles or more. The APB side must see it through |
+|              |                    | its own two-flop synchronizer, which takes up to three pclk periods (33.7  |
+|              |                    | core cycles), to end a pending access. The lanes' rx-side synchronizers    |
+|              |                    | need under 8 core cycles.                                                  |
 +--------------+--------------------+----------------------------------------------------------------------------+
-| rx_rst_n0 to | 16 rx_clk cycles   | The rx synchronizer takes 4 cycles, and the core side then needs its       |
-| rx_rst_n7    |                    | synchronizer of that reset and the pointer synchronizers, so that both     |
-|              |                    | pointers are at 0 before the write side runs again. 16 cycles are one      |
-|              |                    | crossing.                                                                  |
+| rx_rst_n0 to | 16 rx_clk cycles   | The rx reset lasts 18 rx cycles or more. Within it the core side must see  |
+| rx_rst_n7    |                    | that reset through its synchronizer and set its read pointer to 0, and the |
+|              |                    | pointer must pass back through the Gray synchronizer, about 6 rx cycles,   |
+|              |                    | so that both pointers are at 0 before the write side runs again. 16 cycles |
+|              |                    | are one crossing.                                                          |
 +--------------+--------------------+----------------------------------------------------------------------------+
-| presetn      | 8 pclk cycles      | The pclk synchronizer takes 4 cycles. The core side must then see the      |
-|              |                    | request fall and drop its acknowledge, and the acknowledge must pass the   |
-|              |                    | two-flop synchronizer back (2 cycles), so that both sides of the handshake |
-|              |                    | are idle at release.                                                       |
+| presetn      | 8 pclk cycles      | The APB side is in reset from the second pclk edge after the fall to the   |
+|              |                    | fourth after the rise, and its request is low from the third edge. The     |
+|              |                    | core side must see the request fall and drop its acknowledge, and the      |
+|              |                    | acknowledge must pass the two-flop synchronizer back by about the sixth    |
+|              |                    | edge, so that both sides of the handshake are idle at release.             |
 +--------------+--------------------+----------------------------------------------------------------------------+
 
 10 Clock-domain crossings
@@ -684,8 +712,9 @@ hold check. The crossings and their bounds are listed below.
 11 Floorplan
 ============
 
-The figures in this section are first estimates from the planned lane size.
-They are derived again from the first synthesis, which also sets SAMPLES.
+The figures in this section are first estimates from the planned lane size of
+30,000 cells. They are derived again from the synthesized lane area at the
+SAMPLES of section 1.1.
 
 11.1 Lane outline
 -----------------
@@ -774,7 +803,7 @@ east   candidates                                                     34
 =====  =============================================================  =====
 
 The core_clk pin is the PLL pin beside the keep-out. Each lane has 35 pins on
-its outer edge and, at SAMPLES = 4, 253 on its inner edge.
+its outer edge and, at SAMPLES = 5, 285 on its inner edge.
 
 12 Clock distribution
 =====================
@@ -880,19 +909,19 @@ static IR drop per rail                         3%
 16 Size estimates
 =================
 
-The estimates below are first estimates at SAMPLES = 4. SAMPLES itself is set
-from the first synthesis, planned at 4 and accepted from 3 to 5, and the
-floorplan figures of section 11 are derived again from it.
+The sizes are listed below. The lane figure comes from the first synthesis at
+SAMPLES = 5 (section 1.1). The top figure is an estimate made before synthesis
+and is derived again from the top's own synthesis.
 
 +------------------+----------+--------------------------------------------------------------------------------+
 | Part             | Cells    | Main contents                                                                  |
 +==================+==========+================================================================================+
-| lane             | 30,000   | eight signed 17 x 16 products, the reciprocal's four multiplies and the time   |
-|                  |          | multiply (about half), the history (1,600 registers and a 25-way window mux),  |
-|                  |          | the staging register (400), the buffer (1,120)                                 |
+| lane             | 30,562   | ten signed 17 x 16 products, the reciprocal's four multiplies and the time     |
+|                  |          | multiply, the history (2,000 registers and a 25-way window mux), the staging   |
+|                  |          | register (400), the buffer (1,120)                                             |
 +------------------+----------+--------------------------------------------------------------------------------+
-| top, own logic   | 16,000   | plus about one hold cell for each SRAM input that the clock plan does not      |
-|                  |          | cover                                                                          |
+| top, own logic   | 16,000   | the calibration row registers (8 x 192), plus about one hold cell for each     |
+|                  |          | SRAM input that the clock plan does not cover                                  |
 +------------------+----------+--------------------------------------------------------------------------------+
 
 17 Protocol models

@@ -553,6 +553,9 @@ class TopCase:
             self.frames[k][slot] = LinkFrame(samples=samples)
 
     def vertex_word(self, slot, offset, z, bc0=0):
+        # The bench drives one word an edge, so a later word at the same edge
+        # replaces the earlier one
+        self.vertex = [v for v in self.vertex if v[:2] != (slot, offset)]
         self.vertex.append((slot, offset, 1, bc0, z))
 
     def every_vertex(self, first, last, skip=()):
@@ -720,20 +723,21 @@ class TopCase:
 
     # Setup writes
     def write_cal_set(self, cal_set, check=False):
+        count = config.cal_words(SAMPLES)
         staged = None
         for k in range(config.LANES):
             for c in range(config.CRYSTALS):
-                words = cm.split_words(self.cal_sets[cal_set][k][c], 5)
+                words = cm.split_words(self.cal_sets[cal_set][k][c], count)
                 for w, word in enumerate(words):
-                    if w < 4 and staged is not None and staged[w] == word:
+                    if w < count - 1 and staged is not None and staged[w] == word:
                         continue
                     self.setup.append((EV_WRITE, cal_address(k, c, w), word, 0))
                 staged = words
         if check:
             for k in range(config.LANES):
                 c = self.rng.randrange(config.CRYSTALS)
-                words = cm.split_words(self.cal_sets[cal_set][k][c], 5)
-                for w in (0, 4):
+                words = cm.split_words(self.cal_sets[cal_set][k][c], count)
+                for w in (0, count - 1):
                     self.setup.append((EV_READ, cal_address(k, c, w), words[w],
                                        0xFFFFFFFF))
 
@@ -775,8 +779,11 @@ class TopCase:
         else:
             calibration(self)
         self.write_exp_rows(used)
-        self.setup.append((EV_WRITE, cal_address(1, 4, 5), 0xFFFFFFFF, 0))
-        self.setup.append((EV_READ, cal_address(1, 4, 5), 0, 0xFFFFFFFF))
+
+        # First CAL word past the row
+        unused = config.cal_words(SAMPLES)
+        self.setup.append((EV_WRITE, cal_address(1, 4, unused), 0xFFFFFFFF, 0))
+        self.setup.append((EV_READ, cal_address(1, 4, unused), 0, 0xFFFFFFFF))
         self.setup.append((EV_READ, REG_STATUS, 0, 0x10000))
 
         # Streams
@@ -920,7 +927,8 @@ def top_apb_traffic_case(rng):
                     other.pedestal + rng.randint(0, 600))
     slot = 6
     for k, c in changed:
-        words = cm.split_words(case.cal_sets[1][k][c], 5)
+        words = cm.split_words(case.cal_sets[1][k][c],
+                               config.cal_words(SAMPLES))
         for w, word in enumerate(words):
             case.event(slot, w, EV_WRITE, cal_address(k, c, w), word)
         slot += 1

@@ -132,13 +132,13 @@ def test_cal_row_round_trip():
     a = [-32768, 32767, -1, 5]
     b = [1, -2, 300, -32768]
     packed = pack_cal_row(a, b, 4095, -32768)
-    assert packed < 1 << config.CAL_W
+    assert packed < 1 << config.cal_width(4)
     assert packed >> (32 * 4 + 12) == 0x8000
-    noisy = packed | (0xABC << config.CAL_W)
-    unpacked = unpack_cal_row(noisy)
+    noisy = packed | (0xABC << config.cal_width(4))
+    unpacked = unpack_cal_row(noisy, 4)
     assert unpacked.a == a and unpacked.b == b
     assert unpacked.pedestal == 4095 and unpacked.offset == -32768
-    assert join_words(split_words(packed, 5)) == packed
+    assert join_words(split_words(packed, config.cal_words(4))) == packed
 
 
 @pytest.mark.parametrize("samples", [3, 4, 5])
@@ -426,7 +426,7 @@ def test_no_vertex_uses_bin_zero():
 # ----------------------------------------------------------------------------
 
 def test_lane_history():
-    lane = LaneModel(4)
+    lane = LaneModel(4, samples=4)
     cal = [row([4096, 0, 0, 0])] * 25
     for crossing in range(3):
         lane.crossing(True, [crossing + 10] * 25)
@@ -445,7 +445,7 @@ def test_lane_history():
 
 
 def test_block_crossing():
-    block = BlockModel()
+    block = BlockModel(samples=4)
     cal = [[row([4096, 0, 0, 0], [256, 0, 0, 0], offset=-20)] * 25] * 8
     setting = BlockConfig(seed_threshold=256, late_threshold=64)
     quiet = [0] * 25
@@ -586,18 +586,37 @@ def test_register_reset_values_and_errors():
     assert regs.read(0x0018).data == 0xFF0005
 
 
-def test_register_windows():
-    regs = RegisterModel()
-    row_words = [0x11111111, 0x22222222, 0x33333333, 0x44444444, 0x5555]
+@pytest.mark.parametrize("samples, words", [(3, 4), (4, 5), (5, 6)])
+def test_register_windows(samples, words):
+    assert config.cal_words(samples) == words
+    regs = RegisterModel(samples)
+    row_words = [0x11111111 * (w + 1) for w in range(words - 1)] + [0x5555]
     base = 0x8000 + 3 * 1024 + 7 * 32
-    for w, word in enumerate(row_words):
+
+    # Words below the last one only stage
+    for w, word in enumerate(row_words[:-1]):
         regs.write(base + 4 * w, word)
+    assert regs.read(base + 8).data == 0
+    regs.write(base + 4 * (words - 1), row_words[-1])
     assert regs.read(base + 8).data == 0x33333333
-    assert regs.read(base + 20) == (0, False)
+    assert regs.read(base + 4 * (words - 1)).data == 0x5555
+
+    # Words past the row
+    for w in range(words, 8):
+        assert not regs.write(base + 4 * w, 0xFFFFFFFF)
+        assert regs.read(base + 4 * w) == (0, False)
     assert regs.active_cal_rows(3)[7] == 0
     regs.write(0x0004, 1)
     assert regs.active_cal_rows(3)[7] == join_words(row_words)
     assert regs.read(base + 8).data == 0
+
+    # Pedestal and offset through the last word
+    packed = pack_cal_row([7] * samples, [-7] * samples, 0xABC, -1234)
+    for w, word in enumerate(split_words(packed, words)):
+        regs.write(base + 4 * w, word)
+    regs.write(0x0004, 0)
+    assert unpack_cal_row(regs.active_cal_rows(3)[7], samples) == \
+        ([7] * samples, [-7] * samples, 0xABC, -1234)
     table = [[0] * 16 for _ in range(200)]
     table[199] = list(range(100, 116))
     for w, word in enumerate(split_words(pack_exp_row(table[199]), 4)):

@@ -13,7 +13,13 @@ def cal_width(samples=None):
     return 32 * samples + 28
 
 
-CAL_W = cal_width(SAMPLES)
+def cal_words(samples=None):
+    """Words of a calibration row in the CAL window, the last one commits."""
+    return (cal_width(samples) + 31) // 32
+
+
+CAL_W     = cal_width(SAMPLES)
+CAL_WORDS = cal_words(SAMPLES)
 
 # Timing
 CROSSING_CYCLES       = 28

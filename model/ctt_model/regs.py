@@ -36,10 +36,12 @@ class RegisterModel:
     Accesses take effect at once; the hardware defers some of them to the
     calibration gap, which a case generator schedules itself.  STATUS and
     CROSSING come from the attributes status and crossing, error bits are
-    raised with set_errors.
+    raised with set_errors.  The CAL window has cal_words(samples) words a
+    row, the last of which commits.
     """
 
-    def __init__(self):
+    def __init__(self, samples=None):
+        self.cal_words = config.cal_words(samples)
         self.cal = [[0] * 64 for _ in range(config.LANES)]
         self.exp = [0] * 256
         self.scratch = 0
@@ -56,7 +58,7 @@ class RegisterModel:
         self.errors = 0
         self.status = 0
         self.crossing = 0
-        self.cal_staging = [0] * 4
+        self.cal_staging = [0] * (self.cal_words - 1)
         self.exp_staging = [0] * 3
 
     def apb_reset(self):
@@ -117,7 +119,7 @@ class RegisterModel:
         # Windows
         if kind == "cal":
             lane, crystal = index
-            if word > 4:
+            if word >= self.cal_words:
                 return ApbReply(0, False)
             row = self.cal[lane][32 * (1 - self.cal_active) + crystal]
             return ApbReply((row >> (32 * word)) & 0xFFFFFFFF, False)
@@ -155,9 +157,10 @@ class RegisterModel:
         # Calibration window
         if kind == "cal":
             lane, crystal = index
-            if word < 4:
+            last = self.cal_words - 1
+            if word < last:
                 self.cal_staging[word] = data
-            elif word == 4:
+            elif word == last:
                 row = 0
                 for position, value in enumerate(self.cal_staging + [data]):
                     row |= value << (32 * position)
