@@ -4,7 +4,7 @@
 package ctt_pkg;
 
     // Fit window and calibration row
-    localparam int SAMPLES = 4;
+    localparam int SAMPLES = 5;
     localparam int CAL_W   = 32 * SAMPLES + 28;
 
     // Crossing timing

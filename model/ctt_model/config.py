@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # Fit window
-SAMPLES = 4
+SAMPLES = 5
 
 
 def cal_width(samples=None):
