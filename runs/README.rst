@@ -1,0 +1,23 @@
+====
+Runs
+====
+
+The table below lists every run that decided something. Slack figures are at
+the slow corner (SS, 0.63 V, 100 C) with 5% derates and 3% setup uncertainty.
+Before the clock tree the clocks are ideal, so hold is only indicative, and
+overflow and DRC have no value before routing. Area is the standard-cell area
+of the level, taps and repair buffers included, and macros excluded.
+
+====  ========  =========  =======  =========  ========  =========  ========  ====  ==========  ========================
+Run   Level     Stage      Commit   WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC   Area (um2)  Record
+====  ========  =========  =======  =========  ========  =========  ========  ====  ==========  ========================
+R01   ctt_lane  synthesis  c705669  see note   see note  n/a        n/a       n/a   4,828.8     r01_samples.rst
+R02   ctt_lane  placement  1431c6e  0          0         +19.6      n/a       n/a   5,035.7     r02_first_placement.rst
+R02   ctt_top   placement  1431c6e  0          0         +41.7      n/a       n/a   not kept    r02_first_placement.rst
+R03   ctt_lane  placement  f8b6784  0          0         +17.5      n/a       n/a   5,534.9     r03_placement_samples5.rst
+R03   ctt_top   placement  f8b6784  0          0         +39.8      n/a       n/a   6,554.0     r03_placement_samples5.rst
+====  ========  =========  =======  =========  ========  =========  ========  ====  ==========  ========================
+
+R01 compared three values of SAMPLES at synthesis, whose own estimate of the
+layout met the clock with 2 to 9 ps to spare in each case. Its area is that
+of SAMPLES 5.
