@@ -4,9 +4,10 @@ Yaounde-CTT design review
 
 The plan was reviewed before design work by working concrete cases through it.
 Each finding below was shown with a failing case, and the plan was fixed before
-the specification was written. Every test and run named here is planned, and
-none has been run yet. Lane testbench runs are marked "lane" and top testbench
-runs "top".
+the specification was written. Lane testbench runs are marked "lane" and top
+testbench runs "top". The State column gives the state at commit f8b6784:
+"passes" where every test and run named in the row has run and passed there,
+"partly" where some of them have, and "planned" where none has run yet.
 
 1 Findings on the plan
 ======================
@@ -16,7 +17,7 @@ The findings of the first review and their fixes are listed below.
 +-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
 | ID    | Failing case                         | Severity | Fix                                | Covered by                           | State   |
 +=======+======================================+==========+====================================+======================================+=========+
-| DR-1  | The history took the new frame at    | medium   | Calibration reads moved to R+26+i  | lane ``test=fit``, with a step in    | planned |
+| DR-1  | The history took the new frame at    | medium   | Calibration reads moved to R+26+i  | lane ``test=fit``, with a step in    | passes  |
 |       | R+28, the edge at which the first    |          | and the fit input register to      | the samples between crossings and an |         |
 |       | crystal's fit started. The first     |          | R+29+i, one cycle after the shift  | assertion on the 4-cycle calibration |         |
 |       | fitted crystal of every crossing, 8  |          | and still three cycles after the   | bound. top ``test=workload``.        |         |
@@ -24,7 +25,7 @@ The findings of the first review and their fixes are listed below.
 |       | crossings X-4 to X-1 and disagreed   |          |                                    |                                      |         |
 |       | with the model.                      |          |                                    |                                      |         |
 +-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
-| DR-2  | A calibration swap on a crossing     | medium   | Swaps, shadow-row commits and      | top ``test=apb_traffic``,            | planned |
+| DR-2  | A calibration swap on a crossing     | medium   | Swaps, shadow-row commits and      | top ``test=apb_traffic``,            | passes  |
 |       | boundary fell inside the reads of    |          | every setting that the trigger     | model-exact output around each swap. |         |
 |       | one crossing, which run from R+26 to |          | path reads take effect only in the |                                      |         |
 |       | R+50 while the next release is at    |          | idle gap R+51 to R+53.             |                                      |         |
@@ -48,7 +49,7 @@ The findings of the first review and their fixes are listed below.
 |       | about 1,760 SRAM inputs failed hold  |          | cells.                             |                                      |         |
 |       | by 4 to 17 ps.                       |          |                                    |                                      |         |
 +-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
-| DR-5  | After a missing or bad frame the     | high     | The history shifts at every        | lane ``test=link_reset``,            | planned |
+| DR-5  | After a missing or bad frame the     | high     | The history shifts at every        | lane ``test=link_reset``,            | passes  |
 |       | history lost its order. A link reset |          | crossing with a valid bit a slot.  | ``test=crc`` and ``test=lock``,      |         |
 |       | over crossings 100 to 140 had the    |          | A bad CRC, a wrong crossing number | model-exact for the SAMPLES          |         |
 |       | lane fit crossing 140 from the       |          | or a lane out of alignment clears  | crossings after. top                 |         |
@@ -57,7 +58,7 @@ The findings of the first review and their fixes are listed below.
 |       | late candidates. A CRC error         |          | every slot is valid.               |                                      |         |
 |       | repeated the window of X-1 under X.  |          |                                    |                                      |         |
 +-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
-| DR-6  | With the trigger settings in pclk    | medium   | Trigger settings live in core_clk  | top ``test=resets`` and              | planned |
+| DR-6  | With the trigger settings in pclk    | medium   | Trigger settings live in core_clk  | top ``test=resets`` and              | passes  |
 |       | registers, presetn alone or a write  |          | registers written through the      | ``test=apb_traffic``, with presetn   |         |
 |       | in traffic changed multi-bit fields  |          | handshake, reset by the core reset | alone in traffic, writes in traffic, |         |
 |       | such as the release delay or the     |          | only and applied in the gap.       | core reset during a pending access   |         |
@@ -73,13 +74,13 @@ The findings of the first review and their fixes are listed below.
 |       | is timed across unrelated edges and  |          | check.                             |                                      |         |
 |       | padded by hold repair.               |          |                                    |                                      |         |
 +-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
-| DR-8  | A 30-cycle cluster read window       | medium   | Cluster reads in a fixed 24-cycle  | top ``test=workload`` with eight     | planned |
+| DR-8  | A 30-cycle cluster read window       | medium   | Cluster reads in a fixed 24-cycle  | top ``test=workload`` with eight     | passes  |
 |       | overlapped the next crossing's reads |          | slot, now R+81 to R+104, which     | seeds in every crossing back to      |         |
 |       | on the one read port of each map     |          | ends before the next crossing's    | back. top ``test=seeds``.            |         |
 |       | SRAM.                                |          | slot at R+109 and before crossing  |                                      |         |
 |       |                                      |          | X+2 writes the same bank at R+111. |                                      |         |
 +-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
-| DR-9  | Lane scan ports on the outer edge,   | medium   | Lane scan ports on the inner edge, | ``scripts/check_floorplan.tcl`` for  | planned |
+| DR-9  | Lane scan ports on the outer edge,   | medium   | Lane scan ports on the inner edge, | ``scripts/check_floorplan.tcl`` for  | partly  |
 |       | where the PHYs abut, could not be    |          | and every top scan port on the     | pin sides and chains. The scan shift |         |
 |       | reached at chip level.               |          | west edge.                         | simulation through every chain.      |         |
 +-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
@@ -90,19 +91,19 @@ The findings of the first review and their fixes are listed below.
 |       | needed about three delay cells a     |          |                                    |                                      |         |
 |       | bit.                                 |          |                                    |                                      |         |
 +-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
-| DR-11 | A later vtx_bc0 that disagreed with  | medium   | The first vtx_bc0 after a core     | top ``test=vertex``, with missing,   | planned |
+| DR-11 | A later vtx_bc0 that disagreed with  | medium   | The first vtx_bc0 after a core     | top ``test=vertex``, with missing,   | passes  |
 |       | the counter would have moved every   |          | reset aligns the counter, which    | late and wrong vtx_bc0 and the       |         |
 |       | release and output slot at once, so  |          | then runs free. A disagreeing      | counter wrap at the orbit end.       |         |
 |       | one bad vertex word cost every lane  |          | vtx_bc0 only sets a status flag.   |                                      |         |
 |       | its alignment.                       |          |                                    |                                      |         |
 +-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
-| DR-12 | A core reset alone that reset only   | medium   | A core reset flushes both sides of | top ``test=resets``, core reset      | planned |
+| DR-12 | A core reset alone that reset only   | medium   | A core reset flushes both sides of | top ``test=resets``, core reset      | passes  |
 |       | the read pointer left a buffer state |          | every buffer. The write side holds | alone in traffic and at minimum      |         |
 |       | that cannot occur in operation, such |          | its pointer at 0 while it sees the | length in each cycle of a transfer   |         |
 |       | as write pointer 45 against read     |          | core reset, so the pointers        | between clocks.                      |         |
 |       | pointer 0.                           |          | restart together.                  | ``model/murphi/link_protocol.m``.    |         |
 +-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
-| DR-13 | At 24 words of skew the earliest     | medium   | The legal release-delay range is   | top ``test=deskew_min`` and          | planned |
+| DR-13 | At 24 words of skew the earliest     | medium   | The legal release-delay range is   | top ``test=deskew_min`` and          | passes  |
 |       | lane holds about 28 of its 32        |          | derived and given in the           | ``test=deskew_max``, offsets of 0    |         |
 |       | entries at release, and the write    |          | specification, and the fill error  | and 24 words at the worst phases and |         |
 |       | side's synchronized view reaches 32  |          | is raised on a true overwrite      | at both ends of the range. lane      |         |
@@ -124,7 +125,7 @@ They are listed below with what the design does about each.
 +------+----------------------------------------------+----------------------------------------------+--------------------------+---------+
 | Case | Failing case                                 | What the design does                         | Covered by               | State   |
 +======+==============================================+==============================================+==========================+=========+
-| 1    | The calibration gap is not idle for every    | Both thresholds are sampled once per         | top ``test=apb_traffic`` | planned |
+| 1    | The calibration gap is not idle for every    | Both thresholds are sampled once per         | top ``test=apb_traffic`` | passes  |
 |      | setting. A threshold changed in mid-crossing | crossing at its first map write and carried  |                          |         |
 |      | could split the crossing's seeds between two | with it. u_exp is written only in a cycle    |                          |         |
 |      | values, a write to u_exp could meet a        | without a comparison read. A release-delay   |                          |         |
@@ -132,17 +133,17 @@ They are listed below with what the design does about each.
 |      | could move releases while crossings are in   | flushed, and the lanes rejoin at the next    |                          |         |
 |      | flight.                                      | releases.                                    |                          |         |
 +------+----------------------------------------------+----------------------------------------------+--------------------------+---------+
-| 2    | Two neighbours with equal energies could     | Equal energies are broken by crystal index,  | top ``test=seeds``       | planned |
+| 2    | Two neighbours with equal energies could     | Equal energies are broken by crystal index,  | top ``test=seeds``       | passes  |
 |      | both, or neither, be seeds, and the order of | the lower index winning. Seeds are ordered   |                          |         |
 |      | seeds, and so which eight are kept, was not  | by confirmation step, then tower, then       |                          |         |
 |      | defined.                                     | index.                                       |                          |         |
 +------+----------------------------------------------+----------------------------------------------+--------------------------+---------+
-| 3    | presetn during a configuration write could   | The held address, data and write flag are    | top ``test=apb_traffic`` | planned |
+| 3    | presetn during a configuration write could   | The held address, data and write flag are    | top ``test=apb_traffic`` | passes  |
 |      | clear the held address or data while the     | outside presetn. The core copies them when   | and ``test=resets``      |         |
 |      | core side was still copying them.            | it sees the request, and no new request      |                          |         |
 |      |                                              | starts before the core side is idle again.   |                          |         |
 +------+----------------------------------------------+----------------------------------------------+--------------------------+---------+
-| 4    | A reset asserted asynchronously drove logic  | Each reset synchronizer is followed by two   | top ``test=resets``.     | planned |
+| 4    | A reset asserted asynchronously drove logic  | Each reset synchronizer is followed by two   | top ``test=resets``.     | partly  |
 |      | that resets synchronously, so its assertion  | flops without reset, so the assertion also   | ``signoff timing``, now  |         |
 |      | reached that logic between clock edges and   | arrives on a clock edge.                     | that the reset launches  |         |
 |      | could not be timed.                          |                                              | from a clock edge.       |         |
