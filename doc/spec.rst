@@ -940,4 +940,34 @@ on a true overwrite only, and that every lane rejoins without deadlock.
 17.1 Protocol model results
 ---------------------------
 
-Results are recorded here when the models have run.
+The models were run with ``make model`` at commit e5f87f7, with four threads.
+The table below gives each run.
+
+===============  ==============================================  ===============  ========  ======================
+Model            Variant                                         States           Time (s)  Result
+===============  ==============================================  ===============  ========  ======================
+link_protocol    one disturbance, lane offsets 0 to 2            649,053          25        no error
+link_protocol    two disturbances, offset 0                      1,290,809        56        no error
+buffer_pipeline  every phase and legal D, a flush at every edge  4,163,184        5         no error
+link_protocol    four variants that must fail                    up to 515,000    under 20  each fails as expected
+buffer_pipeline  D one step outside the window, four phases      4,000 to 56,000  under 1   each fails as expected
+===============  ==============================================  ===============  ========  ======================
+
+The pipeline model supports the window ceil(T + 4.75) <= D <= floor(T + 55.75)
+for each lane, so the range of section 4.4 holds with up to two cycles of
+margin. It also fixed three rules of the lane, which the RTL follows. The head
+register loads from the entry at the read pointer after that edge's pop, so a
+lane out of alignment can discard one word a cycle. A lane that misses a
+release may discard in that same cycle. A head entry whose lap bit differs
+from the read pointer's is an overwritten entry, discarded with a fill error.
+The message model shows that a newly locked or flushed lane misses at most
+one release before it rejoins, and that a core reset shorter than the write
+side's synchronizers lets the read side see a stale entry, which the minimum
+length of section 9 excludes.
+
+The message model leaves out the CRC, the orbit wrap, the history and the
+APB side, and checks two disturbances only at a fixed lane offset, because
+with every offset it ran past five minutes. The pipeline model leaves out the
+resets. Each counterexample became a bench case: the deskew runs at both ends
+of the window, the lane's overwrite run outside it, and the resets run with a
+link reset in traffic and a core reset at its minimum length.
