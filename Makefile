@@ -16,7 +16,7 @@ CHECK_DIR := build/checks
 comma     := ,
 
 .PHONY: help test model model-test cases bench mutants \
-        ci-mutants ci-flow ci-early ci-floorplan
+        ci-mutants ci-flow ci-early ci-floorplan ci-sim
 
 help:
 	@echo "make test        the checks that CI runs (see README)"
@@ -58,7 +58,7 @@ mutants:
 # ============================================================================
 # The README's test command. Every step fails on its own error: a check that
 # can't run is a failure.
-test: model-test bench ci-mutants ci-flow ci-early ci-floorplan
+test: model-test bench ci-mutants ci-flow ci-early ci-floorplan ci-sim
 	@echo "CI: all checks passed"
 
 ci-mutants:
@@ -71,3 +71,5 @@ ci-early: place-lane place-top
 	$(SIGNOFF) run signoff/ctt_top.toml --early build/ctt_top/3_place.def --out $(CHECK_DIR)/ctt_top-early
 
 ci-floorplan: check-floorplan-lane check-floorplan-top check-floorplan-bad
+
+ci-sim: scan-lane scan-lane-bad xcheck-top xcheck-top-bad
