@@ -109,19 +109,26 @@ def link_stream(frames, tower, first_crossing):
     """Per rx cycle entries (rst, valid, data) for a list of frame slots.
 
     A link reset before slot k replaces slot k-1: one idle word, 16 words
-    of reset (the minimum length) and four idle words, so that word 0 of
-    frame k is sampled in the first rx cycle after the receiver's reset
-    synchronizer releases.  Later frames are RESET_SHIFT words late.
-    Returns the entries and the entry index of word 0 of every slot.
+    of reset (the minimum length) and four words after the rise, so that
+    word 0 of frame k is sampled in the first rx cycle after the
+    receiver's reset synchronizer releases.  Later frames are RESET_SHIFT
+    words late.  Returns the entries and the entry index of word 0 of every
+    slot.
     """
     entries = []
     starts = []
     for i, frame in enumerate(frames):
         starts.append(len(entries))
         if i + 1 < len(frames) and frames[i + 1].reset_before:
+            # Decoy word 0 of frame k, valid from the second edge of the
+            # reset and at the edge where the synchronizer releases. The
+            # receiver must ignore all of them, or it locks a frame late.
+            decoy = frame_words(frames[i + 1], first_crossing + i + 1, tower)[0]
             entries.append((0, 0, 0))
-            entries.extend([(1, 0, 0)] * 16)
-            entries.extend([(0, 0, 0)] * 4)
+            entries.append((1, 0, 0))
+            entries.extend([(1, 1, decoy)] * 15)
+            entries.extend([(0, 0, 0)] * 3)
+            entries.append((0, 1, decoy))
             continue
         words = frame_words(frame, first_crossing + i, tower)
         for j, word in enumerate(words):
@@ -326,9 +333,10 @@ def write_lane_case(name, frames, tower, cal_steps, modes, checks):
                 allow_invalid = 1
                 phase_invalid = phase
         frame_good = 1 if goods[x][0] is True else 0
+        frame_error = frame_error_expected(frames, goods, x, tower)
         window_values.append((phase_valid << 24) | (phase_invalid << 16)
-                             | (frame_good << 2) | (allow_invalid << 1)
-                             | allow_valid)
+                             | (frame_error << 3) | (frame_good << 2)
+                             | (allow_invalid << 1) | allow_valid)
         for crystal, row in cal_steps[x]:
             cal_values.append((crystal << 192) | row)
             if allow_valid:
@@ -353,6 +361,25 @@ def write_lane_case(name, frames, tower, cal_steps, modes, checks):
     write_hex("lane_%s_lock.hex" % name,
               [(value << 31) | entry for entry, value in locks] or [0], 8)
     return goods, states
+
+
+def frame_error_expected(frames, goods, x, tower):
+    """sts_frame_error for crossing x: 0 never, 1 required, 2 either.
+
+    A lane that read the previous crossing's frame is aligned at this
+    release when the frame has its sync pattern and crossing number, so a
+    CRC error or a wrong tower must then be reported.
+    """
+    if goods[x][0] is True:
+        return 0
+    frame = frames[x]
+    header_right = not frame.bad_sync and frame.crossing is None \
+        and not frame.reset_before and not frame.dropped
+    if x > 0 and goods[x - 1][0] is True and header_right \
+            and (frame.crc_error or (frame.tower is not None and frame.tower != tower)):
+        if x + 1 >= len(frames) or not frames[x + 1].reset_before:
+            return 1
+    return 2
 
 
 def order_steps(tower, rows):
@@ -395,7 +422,52 @@ def lane_fit_case(rng):
                 value = pedestal + rng.randint(-600, 30000)
             samples.append(clean_sample(value))
         frames.append(LinkFrame(samples=samples))
+    reciprocal_corners(frames, cal_steps)
     write_lane_case("fit", frames, tower, cal_steps, [DELAY_RANDOM], {})
+
+
+# Amplitude weight, time weight, amplitude above the pedestal and time
+# offset of fits whose time ratio lies between 2^15 and 2^16. Their
+# mantissas are among the few whose first iteration carries out of the
+# low bits of m * y0, so a one-unit error there changes the time.
+RATIO_CORNERS = (
+    (132, 32062, 21352, -29425), (213, 31465, 59525, -31203),
+    (209, 26801, 7782, -26996), (150, 29335, 37726, -30451),
+    (159, 30822, 33720, -26566), (97, 20491, 31181, -31717),
+    (223, 31442, 4076, -18434), (139, 29984, 41949, -27265),
+    (124, 24958, 25041, -30818), (140, 27501, 26382, -24655),
+    (161, 29266, 42347, -20348), (228, 29780, 34532, -24470),
+)
+
+
+def replace_step(cal_steps, x, crystal, row):
+    cal_steps[x] = [(c, row if c == crystal else r) for c, r in cal_steps[x]]
+
+
+def reciprocal_corners(frames, cal_steps):
+    """Fits at the top of the amplitude range and at exact time ratios."""
+    rng = random.Random(111)
+    count = len(frames)
+
+    # Crystal 24 near full scale for the last ten crossings, with every
+    # weight at its largest, so that A has its leading one at bit 33
+    for x in range(count - 10, count):
+        frames[x].samples[24] = rng.randint(62000, 65535)
+    for x in range(count - 5, count):
+        b = [rng.randint(-2000, 2000) for _ in range(SAMPLES)]
+        row = cm.pack_cal_row([32767] * SAMPLES, b, rng.randint(0, 100),
+                              rng.randint(-6000, 6000))
+        replace_step(cal_steps, x, 24, row)
+
+    # One weight pair in the newest slot only, for an exact A and B
+    for i, (a, b, amplitude, offset) in enumerate(RATIO_CORNERS):
+        x = count - 1 - i // 3
+        crystal = 3 + 5 * (i % 3)
+        pedestal = 100
+        row = cm.pack_cal_row([a] + [0] * (SAMPLES - 1),
+                              [b] + [0] * (SAMPLES - 1), pedestal, offset)
+        frames[x].samples[crystal] = pedestal + amplitude
+        replace_step(cal_steps, x, crystal, row)
 
 
 def plain_lane_frames(rng, count, rows):
@@ -857,13 +929,15 @@ def top_resets_case(rng):
     case = TopCase("resets", rng, 1, [DELAY_MID, DELAY_MID])
     plain_traffic(case, -4, 170, rng)
 
-    # Segment 0: link reset of lane 3, APB reset
+    # Segment 0: a link reset of every lane in turn, APB reset
     case.segment(0, 40)
     case.vertex_word(0, 0, rng.randrange(1024), bc0=1)
     case.every_vertex(1, 50)
-    case.frames[3][13].reset_before = True
+    for k, slot in enumerate((6, 8, 10, 13, 16, 19, 22, 25)):
+        case.frames[k][slot].reset_before = True
     case.event(30, 3, EV_APB_RESET, 8)
     case.event(34, 0, EV_READ, REG_SEED_THRESHOLD, 256, 0xFFFF)
+    case.event(38, 0, EV_READ, REG_ERRORS, 0, 0xFF00)
 
     # Core reset alone, long enough for an access inside it
     case.event(50, 5, EV_CORE_RESET, 300)
@@ -872,9 +946,10 @@ def top_resets_case(rng):
     case.event(63, 1, EV_WRITE_DELAY, 0)
     case.event(63, 2, EV_READ_DELAY, 0)
     case.event(63, 3, EV_READ, REG_CONTROL, 1, 1)
-    case.segment(84, 20)
+    case.segment(84, 22)
     case.vertex_word(84, 0, rng.randrange(1024), bc0=1)
     case.every_vertex(85, 114)
+    case.event(104, 0, EV_READ, REG_ERRORS, 0, 0xFF00)
 
     # Every reset together at its minimum length
     for k in range(config.LANES):
@@ -888,6 +963,12 @@ def top_resets_case(rng):
     case.segment(138, 20)
     case.vertex_word(138, 0, rng.randrange(1024), bc0=1)
     case.every_vertex(139, 170)
+    case.event(160, 0, EV_READ, REG_ERRORS, 0, 0xFF00)
+
+    # Two missing sync patterns in a row on every lane in turn
+    for k, slot in enumerate((87, 89, 91, 93, 142, 144, 146, 148)):
+        case.frames[k][slot].bad_sync = True
+        case.frames[k][slot + 1].bad_sync = True
 
     # Resets in each cycle of a transfer between clocks, links down
     case.event(168, 0, EV_LINKS_OFF)
@@ -925,6 +1006,16 @@ def top_apb_traffic_case(rng):
                 other = cm.unpack_cal_row(case.cal_sets[0][tower][crystal], SAMPLES)
                 case.frames[tower][slot].samples[crystal] = clean_sample(
                     other.pedestal + rng.randint(0, 600))
+    # One missing sync pattern on every lane in turn. Status words 1 and 2
+    # of that frame look like word 0 of the frames due next, which the
+    # lane must discard while out like any other word.
+    for k in range(config.LANES):
+        miss = 20 + 4 * k
+        case.frames[k][miss].bad_sync = True
+        case.frames[k][miss].status = tuple(
+            (config.SYNC << 16) | (((case.numbering(miss) + step) % config.ORBIT) << 4) | k
+            for step in (1, 2))
+
     slot = 6
     for k, c in changed:
         words = cm.split_words(case.cal_sets[1][k][c],

@@ -188,6 +188,8 @@ module ctt_lane_tb;
     longint arrival_fs;
 
     int     fill_errors;
+    longint fill_error_edge;
+    bit     frame_error_seen [0:MAX_CROSSINGS-1];
     int     crc_errors;
     int     frame_errors;
     int     aligned_seen;
@@ -303,6 +305,8 @@ module ctt_lane_tb;
         end
         check_lock(edge_now);
         check_alignment(edge_now);
+        check_fill_error(edge_now);
+        check_frame_error(edge_now);
 
         offset = edge_now - crossing_zero - release_delay - FIT_LAG;
         crossing = (offset >= 0) ? offset / 28 : -1;
@@ -353,6 +357,58 @@ module ctt_lane_tb;
             if (aln_aligned !== 1'b1) begin
                 fail($sformatf("crossing %0d, cycle %0d of its read: aln_aligned %b, expected 1",
                                crossing, position, aln_aligned));
+            end
+        end
+    endtask
+
+    // A fill error puts the lane out until a later release
+    task automatic check_fill_error(input longint edge_now);
+        longint offset;
+
+        offset = edge_now - crossing_zero - release_delay;
+        if (fill_error_edge == edge_now - 1 && offset >= 0 && offset % 28 > 3) begin
+            checks++;
+            if (aln_aligned !== 1'b0) begin
+                fail($sformatf("aln_aligned %b in the cycle after a fill error, expected 0",
+                               aln_aligned));
+            end
+        end
+        if (aln_fill_error === 1'b1) begin
+            fill_error_edge = edge_now;
+        end
+    endtask
+
+    // sts_frame_error once at R + 27 to R + 30 of a crossing that was
+    // aligned with a bad frame: window bits [4:3] give 0 never, 1 required
+    // or 2 either way
+    task automatic check_frame_error(input longint edge_now);
+        longint offset;
+        longint crossing;
+        longint position;
+        logic [1:0] expected;
+
+        if (delay_mode == DELAY_LOW || delay_mode == DELAY_HIGH) begin
+            return;
+        end
+        offset = edge_now - crossing_zero - release_delay - 27;
+        crossing = (offset >= 0) ? offset / 28 : -1;
+        position = (offset >= 0) ? offset % 28 : -1;
+        if (sts_frame_error === 1'b1) begin
+            checks++;
+            if (crossing < 0 || crossing >= crossings || position > 3) begin
+                fail($sformatf("sts_frame_error outside a status window (offset %0d)", offset));
+                return;
+            end
+            expected = window_mem[crossing][4:3];
+            if (expected == 2'd0 || frame_error_seen[crossing]) begin
+                fail($sformatf("crossing %0d: sts_frame_error not expected", crossing));
+            end
+            frame_error_seen[crossing] = 1'b1;
+        end
+        if (crossing >= 0 && crossing < crossings && position == 4) begin
+            checks++;
+            if (window_mem[crossing][4:3] == 2'd1 && !frame_error_seen[crossing]) begin
+                fail($sformatf("crossing %0d: sts_frame_error expected, none seen", crossing));
             end
         end
     endtask
@@ -505,7 +561,7 @@ module ctt_lane_tb;
             DELAY_MAX:  return high;
             DELAY_MID:  return (low + high) / 2;
             DELAY_LOW:  return arrival_fs / core_fs + 2;
-            DELAY_HIGH: return (arrival_fs + core_fs * 231 / 4) / core_fs + 2;
+            DELAY_HIGH: return (arrival_fs + core_fs * 227 / 4 + core_fs - 1) / core_fs;
             default:    return low + longint'(next_random() % 32'(high - low + 1));
         endcase
     endfunction
@@ -546,6 +602,10 @@ module ctt_lane_tb;
         delay_mode = int'(param_mem[4 + phase]);
         release_delay = choose_delay(delay_mode);
         fill_errors = 0;
+        fill_error_edge = -10;
+        for (int x = 0; x < MAX_CROSSINGS; x++) begin
+            frame_error_seen[x] = 1'b0;
+        end
         crc_errors = 0;
         frame_errors = 0;
         aligned_seen = 0;
