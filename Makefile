@@ -61,8 +61,7 @@ mutants:
 test: model-test bench ci-mutants ci-flow ci-early ci-floorplan ci-sim
 	@echo "CI: all checks passed"
 
-ci-mutants:
-	$(call signoff_only,ctt_lane,mutants,ctt_lane-mutants)
+ci-mutants: mutants
 
 ci-flow: place-lane equiv-lane equiv-lane-bad place-top
 
