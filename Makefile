@@ -15,7 +15,7 @@ include tools/sim.mk
 CHECK_DIR := build/checks
 comma     := ,
 
-.PHONY: help test model model-test cases bench mutants \
+.PHONY: help test model model-test cases bench coverage mutants \
         ci-mutants ci-flow ci-early ci-floorplan ci-sim
 
 help:
@@ -48,6 +48,10 @@ bench:
 	$(call signoff_only,ctt_lane,lock$(comma)design$(comma)bench,ctt_lane-bench)
 	$(call signoff_only,ctt_top,lock$(comma)design$(comma)bench,ctt_top-bench)
 
+coverage:
+	$(call signoff_only,ctt_lane,coverage,ctt_lane-coverage)
+	$(call signoff_only,ctt_top,coverage,ctt_top-coverage)
+
 mutants:
 	$(call signoff_only,ctt_lane,mutants,ctt_lane-mutants)
 	$(call signoff_only,ctt_top,mutants,ctt_top-mutants)
@@ -58,7 +62,7 @@ mutants:
 # ============================================================================
 # The README's test command. Every step fails on its own error: a check that
 # can't run is a failure.
-test: model-test bench ci-mutants ci-flow ci-early ci-floorplan ci-sim
+test: model-test bench coverage ci-mutants ci-flow ci-early ci-floorplan ci-sim
 	@echo "CI: all checks passed"
 
 ci-mutants: mutants
