@@ -148,3 +148,30 @@ They are listed below with what the design does about each.
 |      | reached that logic between clock edges and   | arrives on a clock edge.                     | that the reset launches  |         |
 |      | could not be timed.                          |                                              | from a clock edge.       |         |
 +------+----------------------------------------------+----------------------------------------------+--------------------------+---------+
+
+3 Changes to the plan made in design
+====================================
+
+The design departs from the reviewed plan in the points below. Each keeps the
+plan's function and was held against the findings above.
+
++-------------------------------+-----------------------------------------------------------------------+
+| Change                        | Reason                                                                |
++===============================+=======================================================================+
+| Buffer entries of 35 bits,    | The lap bit lets the read side find a true overwrite (DR-13) without  |
+| with a lap bit                | any view of the read pointer on the write side.                       |
++-------------------------------+-----------------------------------------------------------------------+
+| Only the write pointer        | The write side never stalls, so it needs no copy of the read pointer. |
+| crosses, one Gray bus a lane  | The block has eight Gray buses, not sixteen, and the Gray targets     |
+|                               | apply to those eight.                                                 |
++-------------------------------+-----------------------------------------------------------------------+
+| Map word of energy and time   | A flagged crystal is written with energy 0 and time 0, so it adds     |
+| only                          | nothing to a cluster without a separate validity bit.                 |
++-------------------------------+-----------------------------------------------------------------------+
+| Schedule four cycles later    | The lane's fit takes 25 cycles from its calibration port, so map      |
+| from the map writes on        | writes start at R+55 and the cluster slot is R+81 to R+104. The slot  |
+|                               | still ends before the next slot and before X+2 writes the bank.       |
++-------------------------------+-----------------------------------------------------------------------+
+| SAMPLES set to 5              | The first synthesis gave 30,562 lane cells at 5, nearest the planned  |
+|                               | 30,000 (section 1.1 of the specification).                            |
++-------------------------------+-----------------------------------------------------------------------+

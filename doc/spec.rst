@@ -197,17 +197,20 @@ Bits    Field   Meaning
 
 ``lane_ebuf`` holds 32 entries of 35 bits in rx_clk registers, with the write
 clock gated per entry. The write and read pointers have 6 bits, 5 address bits
-and a lap bit. Each pointer crosses to the other side as a Gray code through a
-two-flop synchronizer. The read side counts an entry as present when its
-synchronized copy of the write pointer says so. The write side never stalls.
+and a lap bit. The write pointer crosses to the read side as a Gray code
+through a two-flop synchronizer, and the read side counts an entry as present
+when its synchronized copy says so. The write side never stalls and true
+overwrites are found on the read side from the lap bit, so the write side needs
+no copy of the read pointer, and the read pointer does not cross. Each lane
+therefore has one Gray bus, and the block eight.
 
 A fill error is raised on a true overwrite only. When the read side pops an
 entry whose lap bit differs from bit 5 of the read pointer, the writer has
 passed the reader, and ``aln_fill_error`` pulses. A read strobe with the buffer
-empty is an underflow, which also pulses ``aln_fill_error`` and pops nothing. The
-write side's delayed view of the read pointer raises no error, because at 24
-words of lane skew the earliest lane holds about 28 of its 32 entries at
-release and that view can show the buffer full without any loss.
+empty is an underflow, which also pulses ``aln_fill_error`` and pops nothing.
+No error comes from a delayed view of the other pointer, which at 24 words of
+lane skew could show the buffer full without any loss, because the earliest
+lane then holds about 28 of its 32 entries at release.
 
 4.2 Crossing counter and vtx_bc0
 --------------------------------
@@ -668,9 +671,9 @@ Each reset must be held for the length below, with its clock running.
 |              |                    | need under 8 core cycles.                                                  |
 +--------------+--------------------+----------------------------------------------------------------------------+
 | rx_rst_n0 to | 16 rx_clk cycles   | The rx reset lasts 18 rx cycles or more. Within it the core side must see  |
-| rx_rst_n7    |                    | that reset through its synchronizer and set its read pointer to 0, and the |
-|              |                    | pointer must pass back through the Gray synchronizer, about 6 rx cycles,   |
-|              |                    | so that both pointers are at 0 before the write side runs again. 16 cycles |
+| rx_rst_n7    |                    | that reset through its synchronizer, about 3 rx cycles, and set its read   |
+|              |                    | pointer to 0, so that both pointers are at 0 before the write side writes  |
+|              |                    | again, which it does only after frame lock, three frames later. 16 cycles  |
 |              |                    | are one crossing.                                                          |
 +--------------+--------------------+----------------------------------------------------------------------------+
 | presetn      | 8 pclk cycles      | The APB side is in reset from the second pclk edge after the fall to the   |
@@ -689,10 +692,10 @@ hold check. The crossings and their bounds are listed below.
 +------------------------------------+------------------------+------------+--------------------------------------+
 | Crossing                           | From, to               | Bound (ns) | Reason                               |
 +====================================+========================+============+======================================+
-| Gray write and read pointers, each | rx_clk, core_clk both  | 0.600      | specification's target, spread       |
-| bit to its first synchronizer flop | ways                   |            | within a bus 0.100                   |
+| Gray write pointer, each bit to    | rx_clk to core_clk     | 0.600      | specification's target, spread       |
+| its first synchronizer flop        |                        |            | within a bus 0.100                   |
 +------------------------------------+------------------------+------------+--------------------------------------+
-| buffer storage through the 32-way  | rx_clk to core_clk     | 0.800      | below the least time from a write to |
+| buffer storage through the 32-way  | rx_clk to core_clk     | 0.600      | below the least time from a write to |
 | mux                                |                        |            | its pointer's first use on the read  |
 |                                    |                        |            | side, one core period                |
 +------------------------------------+------------------------+------------+--------------------------------------+
@@ -837,8 +840,8 @@ clock-to-output at FF. Hold cells are added only where that is not enough.
 Each rx clock has a compact tree in its lane's outer part, with insertion of
 350 ps or less from the lane pin and skew of 80 ps or less. The rx_data capture
 registers take an early branch of that tree, which keeps the hold delay that
-the 50 ps minimum input delay needs to a few cells a bit. The pointer
-registers and first synchronizer stages of both Gray buses sit as one group
+the 50 ps minimum input delay needs to a few cells a bit. The write pointer
+registers and the first synchronizer stages of the Gray bus sit as one group
 where the rx and core trees meet.
 
 In shift mode scan_clk reaches every register through the clock muxes
