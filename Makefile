@@ -11,6 +11,7 @@ LEVELS  := ctt_lane ctt_top
 include tools/flow.mk
 include tools/equiv.mk
 include tools/sim.mk
+include scripts/timing.mk
 
 CHECK_DIR := build/checks
 comma     := ,
