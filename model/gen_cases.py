@@ -594,6 +594,8 @@ class TopCase:
         self.listed_from = {}
         self.end_slot = 0
         self.figure = 0
+        self.earliest_lane = None
+        self.early = set()
         self.cal_sets = []
         # Rows share their weights and the low expected-time bins, so the
         # row staging registers let one APB write commit most rows
@@ -623,6 +625,21 @@ class TopCase:
                     x = (target * 4096) // max(row.a[0], 1)
                 samples.append(clean_sample(row.pedestal + x))
             self.frames[k][slot] = LinkFrame(samples=samples)
+
+    def early_link(self, lane, first, last):
+        """Frames of one link two crossings ahead of their slots, then a reset.
+
+        The link sends the frame of crossing X + 2 in slot X for slots first
+        to last - 2, and a link reset replaces slot last - 1. Every such frame
+        reaches the head 56 cycles ahead of its legal time, so it is written
+        over while it waits there, before its release, at any legal release
+        delay. The lane stays out and raises a fill error in every crossing,
+        and the model is given a crossing number that is never due.
+        """
+        for slot in range(first, last - 1):
+            self.frames[lane][slot].crossing = self.numbering(slot + 2)
+            self.early.add((lane, slot))
+        self.frames[lane][last].reset_before = True
 
     def vertex_word(self, slot, offset, z, bc0=0):
         # The bench drives one word an edge, so a later word at the same edge
@@ -702,6 +719,8 @@ class TopCase:
                              dropped=frame.dropped)
             if copy.crossing is None:
                 copy.crossing = self.numbering(slot)
+            if (k, slot) in self.early:
+                copy.crossing = (self.numbering(slot) + config.ORBIT // 2) % config.ORBIT
             frames.append(copy)
             slot += 1
         goods = [(False, [0] * config.CRYSTALS)] * count
@@ -883,6 +902,7 @@ class TopCase:
                    len(self.vertex), self.offset_mode]
         params += list(self.delay_modes) + [self.figure]
         params += bases + lengths + extras + [self.end_slot]
+        params += [0 if self.earliest_lane is None else self.earliest_lane + 1]
         events = sorted(self.events, key=lambda e: (e[0], e[1]))
         events.append((self.end_slot, 0, EV_END, 0, 0, 0))
 
@@ -913,8 +933,9 @@ def plain_traffic(case, first, last, rng, seeds=(0, 10)):
         case.energies_to_frames(slot, random_map(rng, count))
 
 
-def top_deskew_case(rng, name, delay_mode):
+def top_deskew_case(rng, name, delay_mode, earliest_lane=None):
     case = TopCase(name, rng, 0, [delay_mode, delay_mode])
+    case.earliest_lane = earliest_lane
     plain_traffic(case, -4, 30, rng)
     case.segment(0, 24)
     case.vertex_word(0, 0, rng.randrange(1024), bc0=1)
@@ -1026,6 +1047,17 @@ def top_apb_traffic_case(rng):
 
     case.event(60, 0, EV_WRITE, REG_CONTROL, 0, 0)
     case.config_change(60, cal=1)
+
+    # Lane 5 two crossings early, then back at its own time through a link
+    # reset. The shadow-row writes hold the APB until about slot 66, so the
+    # fill bit is read and cleared after the swap.
+    case.early_link(5, 44, 53)
+    case.event(61, 0, EV_READ, REG_ERRORS, 0x2000, 0xFF00)
+    case.event(61, 1, EV_WRITE, REG_ERRORS, 0x2000, 0)
+    case.event(61, 2, EV_READ, REG_ERRORS, 0, 0xFF00)
+    case.event(84, 0, EV_READ, REG_STATUS, 0x1FFFF, 0x1FFFF)
+    case.event(100, 0, EV_READ, REG_ERRORS, 0, 0xFF00)
+
     case.event(75, 0, EV_WRITE, REG_SEED_THRESHOLD, 900, 0)
     case.config_change(75, seed=900)
     case.event(90, 0, EV_WRITE, REG_LATE_THRESHOLD, 0xF9C, 0)
@@ -1128,9 +1160,29 @@ def top_seeds_case(rng):
     case.write()
 
 
+def tower7_pulse(rng, energies, wide):
+    """Seed on tower 7 crystal 1, with crystals 0 and 2 as large if wide.
+
+    Large samples lie between 16384 and 32767, so bit 14 is set in every
+    history slot that holds them. A narrow pulse keeps the cluster sum
+    below the saturation of the candidate's energy field.
+    """
+    energies[cm.global_index(7, 1)] = rng.randint(24000, 26000)
+    for crystal in (0, 2):
+        if wide:
+            energies[cm.global_index(7, crystal)] = rng.randint(18000, 22000)
+        else:
+            energies[cm.global_index(7, crystal)] = rng.randint(1000, 5000)
+    return energies
+
+
 def top_workload_case(rng):
     case = TopCase("workload", rng, 0, [DELAY_RANDOM, DELAY_RANDOM])
-    plain_traffic(case, -4, 66, rng, seeds=(4, 11))
+    plain_traffic(case, -4, 30, rng, seeds=(4, 11))
+    for slot in range(30, 38):
+        energies = random_map(rng, rng.randint(3, 7))
+        case.energies_to_frames(slot, tower7_pulse(rng, energies, slot % 2 == 0))
+    plain_traffic(case, 38, 66, rng, seeds=(4, 11))
     case.segment(0, 60)
     case.vertex_word(0, 0, rng.randrange(1024), bc0=1)
     case.every_vertex(1, 66)
@@ -1168,7 +1220,7 @@ def main():
     lane_link_reset_case(random.Random(14))
     lane_overwrite_case(random.Random(15))
     top_deskew_case(random.Random(21), "deskew_min", DELAY_MIN)
-    top_deskew_case(random.Random(22), "deskew_max", DELAY_MAX)
+    top_deskew_case(random.Random(22), "deskew_max", DELAY_MAX, earliest_lane=4)
     top_resets_case(random.Random(23))
     top_apb_traffic_case(random.Random(24))
     top_vertex_case(random.Random(25))

@@ -74,6 +74,7 @@ module ctt_top_tb;
     int     vertex_count;
     int     offset_mode;
     int     figure;
+    int     earliest_lane;
     longint stream_base   [LANES];
     int     stream_length [LANES];
     int     stream_offset [LANES];
@@ -102,10 +103,6 @@ module ctt_top_tb;
         end
     end
 
-    function automatic longint now_fs();
-        return longint'($realtime * 1.0e6 + 0.5);
-    endfunction
-
     // A link clock runs only while its PHY is up: it stops after the link
     // is held in reset and restarts at rx_first_fs with a new phase
     for (genvar k = 0; k < LANES; k++) begin : g_rx_clock
@@ -114,7 +111,11 @@ module ctt_top_tb;
         initial begin
             forever begin
                 wait (rx_run[k] === 1'b1);
-                #(real'(rx_first_fs[k] - now_fs()) / 1.0e6);
+
+                // $realtime is read here and not through a function, where
+                // the simulator dropped its fraction of a nanosecond and
+                // started the link up to 1 ns late
+                #(real'(rx_first_fs[k]) / 1.0e6 - $realtime);
                 rx_edges[k] = 0;
                 while (rx_run[k]) begin
                     clock = 1'b1;
@@ -1159,6 +1160,7 @@ module ctt_top_tb;
             stream_offset[k] = total;
             total += stream_length[k];
         end
+        earliest_lane = int'(param_mem[39]) - 1;
 
         // Idle inputs and every reset asserted
         core_rst_n = 1'b0;
@@ -1187,6 +1189,16 @@ module ctt_top_tb;
         end
         if (offset_mode == 0) begin
             lane_low = int'(next_random() % LANES);
+
+            // A case may name the earliest lane. Every other lane is then at
+            // least one word later, so that lane alone sets the high end of
+            // the legal range.
+            if (earliest_lane >= 0) begin
+                lane_low = earliest_lane;
+                for (int k = 0; k < LANES; k++) begin
+                    offsets[k] = 1 + int'(next_random() % 24);
+                end
+            end
             lane_high = (lane_low + 1 + int'(next_random() % (LANES - 1))) % LANES;
             offsets[lane_low] = 0;
             offsets[lane_high] = 24;
