@@ -1,0 +1,144 @@
+# ----------------------------------------------------------------------------
+# post_cts.tcl : rx capture branch, then repair behind the tree
+# ----------------------------------------------------------------------------
+
+delete_generated_clock [get_clocks rx_clk_tree]
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ============================================================================
+# Rx clock mux inputs
+# ============================================================================
+# The tree builder hangs the mux's core_clk arm on a leaf of the core tree,
+# which in shift mode puts the whole rx tree behind a full core tree. The
+# arm is taken from the first tree buffer instead, so that both trees start
+# together in shift mode.
+set core_port_net [[$block findBTerm core_clk] getNet]
+foreach iterm [$core_port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        set core_root_net [[[$iterm getInst] findITerm Y] getNet]
+    }
+}
+set rx_mux [$block findInst $::rx_mux_instance]
+set moved 0
+foreach iterm [$rx_mux getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || $net eq $core_root_net} {
+        continue
+    }
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match *core_clk* [$net getName]] \
+                && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            $iterm disconnect
+            $iterm connect $core_root_net
+            incr moved
+            break
+        }
+    }
+}
+
+# The rx_clk port drives the mux through a buffer of its own, as every
+# switching port must.
+set rx_port_net [[$block findBTerm rx_clk] getNet]
+set port_buffer [odb::dbInst_create $block [$db findMaster $::env(RX_CAPTURE_CLOCK_BUFFER)] \
+                     rx_clk_port_buffer]
+$port_buffer setLocation {*}[$rx_mux getLocation]
+$port_buffer setPlacementStatus PLACED
+set buffered [odb::dbNet_create $block rx_clk_buffered]
+$buffered setSigType CLOCK
+foreach iterm [$rx_port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+}
+[$port_buffer findITerm A] connect $rx_port_net
+[$port_buffer findITerm Y] connect $buffered
+puts "rx clock mux: $moved core_clk pins moved to [$core_root_net getName], rx_clk buffered"
+
+# ============================================================================
+# Early branch for the link capture registers
+# ============================================================================
+# The registers that take rx_data and rx_valid are moved from the leaves of
+# the rx tree to a buffer on its root net. Their clock then comes earlier,
+# so hold against the 50 ps minimum input delay needs only a few cells.
+set capture {}
+foreach inst [$block getInsts] {
+    if {[string match {rx_data_q*} [$inst getName]] || [string match {rx_valid_q*} [$inst getName]]} {
+        lappend capture $inst
+    }
+}
+
+# Climb over tree buffers and pairs of inverters to the root net
+proc tree_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+set net  [[[lindex $capture 0] findITerm CLK] getNet]
+set root $net
+set inversions 0
+while {[set driver [tree_driver $net]] ne ""} {
+    set master [[$driver getMaster] getName]
+    if {[regexp {^BUF} $master]} {
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
+        incr inversions
+    } else {
+        break
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$inversions % 2 == 0} {
+        set root $net
+    }
+}
+
+set x 0
+set y 0
+foreach inst $capture {
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+}
+set buffer [odb::dbInst_create $block [$db findMaster $::env(RX_CAPTURE_CLOCK_BUFFER)] \
+                rx_capture_clock_buffer]
+$buffer setLocation [expr {$x / [llength $capture]}] [expr {$y / [llength $capture]}]
+$buffer setPlacementStatus PLACED
+set branch [odb::dbNet_create $block rx_capture_clock]
+$branch setSigType CLOCK
+[$buffer findITerm A] connect $root
+[$buffer findITerm Y] connect $branch
+
+set old_nets {}
+foreach inst $capture {
+    set pin [$inst findITerm CLK]
+    lappend old_nets [$pin getNet]
+    $pin disconnect
+    $pin connect $branch
+}
+
+# Tree cells left without loads go, up to the root
+set removed 0
+set pending [lsort -unique $old_nets]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq $root || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} {
+        continue
+    }
+    set driver [tree_driver $net]
+    if {$driver eq ""} {
+        continue
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    lappend pending $input
+    incr removed
+}
+global_connect
+puts [format "rx capture branch: %d registers on %s from %s, %d tree cells removed" \
+          [llength $capture] [$branch getName] [$root getName] $removed]
+
+source [file dirname [info script]]/../tree_constraints.tcl
+source [file dirname [info script]]/../repair_after_tree.tcl
