@@ -21,7 +21,9 @@ LANE_SDC   := $(SHARED_SDC) $(wildcard $(PROJECT_DIR)/constraints/ctt_lane.*.sdc
 TOP_SDC    := $(SHARED_SDC) $(PROJECT_DIR)/constraints/macros.sdc \
               $(wildcard $(PROJECT_DIR)/constraints/ctt_top.*.sdc)
 
-.PHONY: synth-lane floorplan-lane place-lane abstract-lane synth-top floorplan-top place-top
+.PHONY: synth-lane floorplan-lane place-lane abstract-lane synth-top floorplan-top place-top \
+        cts-lane grt-lane route-lane final-lane views-lane \
+        cts-top grt-top route-top final-top
 
 # ============================================================================
 # Synthesis
@@ -91,7 +93,9 @@ endef
 
 LANE_RESULTS := $(call orfs_results,ctt_lane)
 STAGE_FLOW   := $(addprefix $(PROJECT_DIR)/flow/, scan_rules.tcl scan_swap.tcl scan_stitch.tcl groups.tcl)
-LANE_FLOW    := $(wildcard $(PROJECT_DIR)/flow/ctt_lane/*) $(STAGE_FLOW)
+LANE_STAGE_FLOW := $(addprefix $(PROJECT_DIR)/flow/, ctt_lane/stages.mk ctt_lane/pre_cts.tcl \
+                   ctt_lane/post_cts.tcl repair_after_tree.tcl tree_constraints.tcl)
+LANE_FLOW    := $(filter-out $(LANE_STAGE_FLOW),$(wildcard $(PROJECT_DIR)/flow/ctt_lane/*)) $(STAGE_FLOW)
 
 $(LANE_RESULTS)/2_floorplan.odb: $(BUILD_DIR)/ctt_lane/synth/ctt_lane.v $(LANE_FLOW)
 	$(call hand_over,ctt_lane)
@@ -117,9 +121,10 @@ define report_stage
 	cat $(BUILD_DIR)/$(1)/reports/$(2)_timing.txt $(BUILD_DIR)/$(1)/reports/$(2)_groups.txt
 endef
 
-LANE_ABSTRACT := $(BUILD_DIR)/ctt_lane/views
+LANE_ABSTRACT := $(BUILD_DIR)/ctt_lane/abstract
 
-# One session a corner, so that each view has its own corner's delays
+# Placed views, for a first look at the top before the lane is routed. One
+# session a corner, so that each view has its own corner's delays
 $(LANE_ABSTRACT)/ctt_lane.lef: $(LANE_RESULTS)/3_place.odb $(PROJECT_DIR)/flow/abstract.tcl
 	mkdir -p $(LANE_ABSTRACT)
 	for view in WC:SS TC:TT BC:FF; do \
@@ -132,10 +137,86 @@ floorplan-lane: $(LANE_RESULTS)/2_floorplan.odb
 place-lane: $(LANE_RESULTS)/3_place.odb
 abstract-lane: $(LANE_ABSTRACT)/ctt_lane.lef
 
-TOP_RESULTS := $(call orfs_results,ctt_top)
-TOP_FLOW    := $(wildcard $(PROJECT_DIR)/flow/ctt_top/*) $(STAGE_FLOW)
+# ============================================================================
+# Layout stages after placement
+# ============================================================================
+# From the clock tree on, each level runs with stages.mk, which adds both
+# corners and the hooks of the later stages to the placement settings.
+# $(1) level
+orfs_stage_make = $(subst /config.mk,/stages.mk,$(call orfs_make,$(1)))
 
-$(TOP_RESULTS)/2_floorplan.odb: $(BUILD_DIR)/ctt_top/synth/ctt_top.v $(LANE_ABSTRACT)/ctt_lane.lef $(TOP_FLOW)
+# Behind the tree both modes are read, with port budgets counted from the
+# mean register arrival.
+# $(1) level, $(2) stage constraint files
+define tree_constraints_stub
+	for file in $(2); do \
+	    echo "source $(PROJECT_DIR)/flow/tree_constraints.tcl" > $(call orfs_results,$(1))/$$file; \
+	done
+endef
+
+# $(1) level, $(2) stage
+define report_corners
+	$(call orfs_stage_make,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_corners.tcl \
+	    REPORT_STAGE=$(2) REPORT_DIR=$(BUILD_DIR)/$(1)/reports RUN_LOG_NAME_STEM=report_$(2) \
+	    > $(BUILD_DIR)/$(1)/report_$(2).log 2>&1
+	cat $(BUILD_DIR)/$(1)/reports/$(2)_corners.txt
+endef
+
+# The tree builder bounds skew, aims at sharp clock edges and takes its
+# cells from the low threshold voltage.
+CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+                 BUFx16f_ASAP7_75t_L
+LANE_CTS_ARGS := -repair_clock_nets -buf_list {$(CLOCK_BUFFERS)} -max_skew 40 -max_slew 52
+
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(LANE_STAGE_FLOW)
+	$(call orfs_stage_make,ctt_lane) CTS_ARGS="$(LANE_CTS_ARGS)" do-cts
+	$(call tree_constraints_stub,ctt_lane,4_cts.sdc)
+	$(call report_corners,ctt_lane,4_cts)
+
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb
+	$(call orfs_stage_make,ctt_lane) do-5_1_grt
+	$(call tree_constraints_stub,ctt_lane,5_1_grt.sdc)
+	$(call report_corners,ctt_lane,5_1_grt)
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
+	$(call orfs_stage_make,ctt_lane) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call report_corners,ctt_lane,5_route)
+
+LANE_FINAL := $(BUILD_DIR)/ctt_lane/final
+
+$(LANE_FINAL)/ctt_lane.gds: $(LANE_RESULTS)/5_route.odb
+	$(call orfs_stage_make,ctt_lane) do-finish do-gds
+	mkdir -p $(LANE_FINAL)
+	cp $(LANE_RESULTS)/6_final.def $(LANE_FINAL)/ctt_lane.def
+	cp $(LANE_RESULTS)/6_final.v $(LANE_FINAL)/ctt_lane.v
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_FINAL)/ctt_lane.gds
+	$(call report_corners,ctt_lane,6_final)
+
+# One session a corner from the routed lane, so that each view has its own
+# corner's delays
+LANE_VIEWS := $(BUILD_DIR)/ctt_lane/views
+
+$(LANE_VIEWS)/ctt_lane_SS.lib: $(LANE_FINAL)/ctt_lane.gds $(PROJECT_DIR)/flow/views.tcl
+	mkdir -p $(LANE_VIEWS)
+	for view in WC:SS TC:TT BC:FF; do \
+	    $(call orfs_make,ctt_lane) CORNER=$${view%%:*} run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl \
+	        VIEW_CORNER=$${view##*:} VIEW_DIR=$(LANE_VIEWS) \
+	        RUN_LOG_NAME_STEM=views_$${view##*:} > $(LANE_VIEWS)/views_$${view##*:}.log 2>&1 || exit 1; \
+	done
+
+cts-lane: $(LANE_RESULTS)/4_cts.odb
+grt-lane: $(LANE_RESULTS)/5_1_grt.odb
+route-lane: $(LANE_RESULTS)/5_route.odb
+final-lane: $(LANE_FINAL)/ctt_lane.gds
+views-lane: $(LANE_VIEWS)/ctt_lane_SS.lib
+
+TOP_RESULTS := $(call orfs_results,ctt_top)
+TOP_STAGE_FLOW := $(addprefix $(PROJECT_DIR)/flow/, ctt_top/stages.mk ctt_top/pre_cts.tcl \
+                  ctt_top/post_cts.tcl ctt_top/pre_final_report.tcl repair_after_tree.tcl \
+                  tree_constraints.tcl)
+TOP_FLOW    := $(filter-out $(TOP_STAGE_FLOW),$(wildcard $(PROJECT_DIR)/flow/ctt_top/*)) $(STAGE_FLOW)
+
+$(TOP_RESULTS)/2_floorplan.odb: $(BUILD_DIR)/ctt_top/synth/ctt_top.v $(LANE_VIEWS)/ctt_lane_SS.lib $(TOP_FLOW)
 	$(call hand_over,ctt_top)
 	$(call orfs_make,ctt_top) do-1_synth
 	$(call constraints_stub,ctt_top,1_synth.sdc)
@@ -154,6 +235,39 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 place-top: $(TOP_RESULTS)/3_place.odb
 
+TOP_CTS_ARGS := -repair_clock_nets -buf_list {$(CLOCK_BUFFERS)} -max_skew 60 -max_slew 52
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAGE_FLOW)
+	$(call orfs_stage_make,ctt_top) CTS_ARGS="$(TOP_CTS_ARGS)" do-cts
+	$(call tree_constraints_stub,ctt_top,4_cts.sdc)
+	$(call report_corners,ctt_top,4_cts)
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(PROJECT_DIR)/tools/hooks/ctt_top_pre_global_route.tcl
+	$(call orfs_stage_make,ctt_top) PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/tools/hooks/ctt_top_pre_global_route.tcl \
+	    do-5_1_grt
+	$(call tree_constraints_stub,ctt_top,5_1_grt.sdc)
+	$(call report_corners,ctt_top,5_1_grt)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(call orfs_stage_make,ctt_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call report_corners,ctt_top,5_route)
+
+TOP_FINAL := $(BUILD_DIR)/ctt_top/final
+
+# The lanes' GDS is merged into the block's
+$(TOP_FINAL)/ctt_top.gds: $(TOP_RESULTS)/5_route.odb $(LANE_FINAL)/ctt_lane.gds
+	$(call orfs_stage_make,ctt_top) do-finish do-gds
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/ctt_top.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/ctt_top.v
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/ctt_top.gds
+	$(call report_corners,ctt_top,6_final)
+
+cts-top: $(TOP_RESULTS)/4_cts.odb
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+route-top: $(TOP_RESULTS)/5_route.odb
+final-top: $(TOP_FINAL)/ctt_top.gds
+
 # ============================================================================
 # Floorplan and scan checks
 # ============================================================================
@@ -161,7 +275,7 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 TOP_LEFS  := $(CELL_LEFS) $(foreach sram,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(sram).lef) \
-             $(LANE_ABSTRACT)/ctt_lane.lef
+             $(LANE_VIEWS)/ctt_lane.lef
 
 # $(1) level, $(2) LEF files, $(3) DEF, $(4) log
 define check_floorplan
