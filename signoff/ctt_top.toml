@@ -38,6 +38,23 @@ driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 # ============================================================================
+# Scan
+# ============================================================================
+# The layout swaps the flops for scan flops after the floorplan and stitches
+# the top's four chains after global placement, so the synthesized netlist
+# has none.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "Scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "Lockup latches where a scan chain passes from one clock tree to another"
+
+# ============================================================================
 # Modes
 # ============================================================================
 [[mode]]
