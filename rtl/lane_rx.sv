@@ -29,6 +29,7 @@ module lane_rx
     logic        missed_next;
     logic        armed_q;
     logic        armed_next;
+    logic        locked_q;
     logic [15:0] crc_q;
 
     // ------------------------------------------------------------------------
@@ -151,6 +152,16 @@ module lane_rx
         end
     end
 
-    assign locked = (state_q == LOCKED);
+    // The lock status crosses into core_clk, so it leaves from a register of
+    // its own: a decode of the state could glitch at the synchronizer.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            locked_q <= 1'b0;
+        end else begin
+            locked_q <= (state_next == LOCKED);
+        end
+    end
+
+    assign locked = locked_q;
 
 endmodule
