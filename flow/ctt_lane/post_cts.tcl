@@ -117,13 +117,17 @@ foreach inst $capture {
     $pin connect $branch
 }
 
-# Tree cells left without loads go, up to the root
+# Tree cells left without loads go, up to the root. Nets are kept by name,
+# because two emptied nets can share an input net that is destroyed once.
 set removed 0
-set pending [lsort -unique $old_nets]
+set pending [lsort -unique [lmap net $old_nets { $net getName }]]
 while {[llength $pending]} {
-    set net [lindex $pending 0]
+    set net [$block findNet [lindex $pending 0]]
     set pending [lrange $pending 1 end]
-    if {$net eq $root || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} {
+    if {$net eq "NULL" || $net eq $root} {
+        continue
+    }
+    if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} {
         continue
     }
     set driver [tree_driver $net]
@@ -133,7 +137,7 @@ while {[llength $pending]} {
     set input [[$driver findITerm A] getNet]
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
-    lappend pending $input
+    lappend pending [$input getName]
     incr removed
 }
 global_connect
