@@ -71,7 +71,7 @@ reason = "Link-up status, a level that holds for many cycles"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_rx.state_q"]
+from   = ["u_rx.locked_q"]
 to     = ["u_rx_status_sync.stage1_q"]
 reason = "Lock status, a level that holds for many cycles"
 

@@ -55,6 +55,62 @@ names  = ["scan_lockup_*"]
 reason = "Lockup latches where a scan chain passes from one clock tree to another"
 
 # ============================================================================
+# Structure
+# ============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]"]
+reason = "APB addresses are word aligned, so the byte offset is not decoded"
+
+[[allow]]
+what   = "unread_input"
+names  = ["vtx_z[0]", "vtx_z[1]", "vtx_z[2]", "vtx_z[3]", "vtx_z[4]", "vtx_z[5]"]
+reason = "The vertex bin is z[9:6]; the lower bits of z select nothing"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+# Each crossing below has its bound in constraints/ctt_top.crossings.sdc and
+# constraints/ctt_top.resets.sdc.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.req", "u_apb.u_core.ack"]
+reason = "APB handshake request and acknowledge, levels held until the other side answers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q"]
+reason = "Core reset, asserted at any time and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset_sync.stage1_q", "u_apb_reset_sync.stage2_q"]
+reason = "APB reset, asserted at any time and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.stage4_q"]
+reason = "Core reset seen by the APB side, which ends a pending access with PSLVERR"
+
+[[crossing]]
+scheme = "other"
+from   = ["rx_rst_n*"]
+to     = ["u_lane*.rx_rst_n"]
+reason = "Link reset passed to its lane, whose own reset synchronizer takes it; the lane's run checks that crossing"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.held_write", "u_apb.held_wdata", "u_apb.held_addr"]
+reason = "Held from before the request rises and copied by the core side after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.u_core.reply_error", "u_apb.u_core.reply_rdata"]
+reason = "Held from before the acknowledge rises and taken by the APB side after the synchronized acknowledge"
+
+# ============================================================================
 # Modes
 # ============================================================================
 [[mode]]
