@@ -10,25 +10,29 @@ over both corners and both modes, and DRC is the router's count or, for a
 sign-off row, the sign-off count. Area is the standard-cell area of the level,
 taps and repair buffers included, and macros and fill excluded.
 
-====  ========  ============  ===================================  =========  =========  =========  =================  ====  ==========  =========================
-Run   Level     Stage         Commit                               WNS (ps)   TNS (ps)   Hold (ps)  Overflow           DRC   Area (um2)  Record
-====  ========  ============  ===================================  =========  =========  =========  =================  ====  ==========  =========================
-R01   ctt_lane  synthesis     c705669                              see note   see note   n/a        n/a                n/a   4,828.8     r01_samples.rst
-R02   ctt_lane  placement     1431c6e                              0          0          +19.6      n/a                n/a   5,035.7     r02_first_placement.rst
-R02   ctt_top   placement     1431c6e                              0          0          +41.7      n/a                n/a   not kept    r02_first_placement.rst
-R03   ctt_lane  placement     f8b6784                              0          0          +17.5      n/a                n/a   5,534.9     r03_placement_samples5.rst
-R03   ctt_top   placement     f8b6784                              0          0          +39.8      n/a                n/a   6,554.0     r03_placement_samples5.rst
-R04   ctt_lane  sign-off      29dab56, uncommitted flow changes    0          0          -215.1     0                  0     5,710.1     r04_lane_first_route.rst
-R05   ctt_lane  global route  29dab56, uncommitted flow changes    0          0          +12.0      0                  n/a   5,803.4     r05_lane_shift_mode.rst
-R05   ctt_lane  sign-off      29dab56, uncommitted flow changes    0          0          +8.7       0                  0     5,803.4     r05_lane_shift_mode.rst
-R06   ctt_lane  sign-off      29dab56, uncommitted flow changes    0          0          +8.7       0                  0     5,803.4     r06_lane_crossings.rst
-R07   ctt_top   clock tree    29dab56, uncommitted flow changes    0          0          +8.2       n/a                n/a   6,539.2     r07_top_route.rst
-R07   ctt_top   global route  29dab56, uncommitted flow changes    -1.6       -1.6       +10.2      42 over reserve   n/a   7,565.2     r07_top_route.rst
-R07   ctt_top   route         29dab56, uncommitted flow changes    0          0          +10.1      n/a                0     7,565.2     r07_top_route.rst
-R07   ctt_top   sign-off      29dab56, uncommitted flow changes    0          0          +8.9       n/a                0     7,528.1     r07_top_route.rst
-R07   ctt_top   sign-off      29dab56, uncommitted flow changes    0          0          +9.9       n/a                0     7,565.2     r07_top_route.rst
-====  ========  ============  ===================================  =========  =========  =========  =================  ====  ==========  =========================
+===  ========  ============  =================================  ========  ========  =========  ===============  ===  ==========  ==========================
+Run  Level     Stage         Commit                             WNS (ps)  TNS (ps)  Hold (ps)  Overflow         DRC  Area (um2)  Record
+===  ========  ============  =================================  ========  ========  =========  ===============  ===  ==========  ==========================
+R01  ctt_lane  synthesis     c705669                            see note  see note  n/a        n/a              n/a  4,828.8     r01_samples.rst
+R02  ctt_lane  placement     1431c6e                            0         0         +19.6      n/a              n/a  5,035.7     r02_first_placement.rst
+R02  ctt_top   placement     1431c6e                            0         0         +41.7      n/a              n/a  not kept    r02_first_placement.rst
+R03  ctt_lane  placement     f8b6784                            0         0         +17.5      n/a              n/a  5,534.9     r03_placement_samples5.rst
+R03  ctt_top   placement     f8b6784                            0         0         +39.8      n/a              n/a  6,554.0     r03_placement_samples5.rst
+R04  ctt_lane  sign-off      29dab56, uncommitted flow changes  0         0         -215.1     0                0    5,710.1     r04_lane_first_route.rst
+R05  ctt_lane  global route  29dab56, uncommitted flow changes  0         0         +12.0      0                n/a  5,803.4     r05_lane_shift_mode.rst
+R05  ctt_lane  sign-off      29dab56, uncommitted flow changes  0         0         +8.7       0                0    5,803.4     r05_lane_shift_mode.rst
+R06  ctt_lane  sign-off      29dab56, uncommitted flow changes  0         0         +8.7       0                0    5,803.4     r06_lane_crossings.rst
+R07  ctt_top   clock tree    29dab56, uncommitted flow changes  0         0         +8.2       n/a              n/a  6,539.2     r07_top_route.rst
+R07  ctt_top   global route  29dab56, uncommitted flow changes  -1.6      -1.6      +10.2      42 over reserve  n/a  7,565.2     r07_top_route.rst
+R07  ctt_top   route         29dab56, uncommitted flow changes  0         0         +10.1      n/a              0    7,565.2     r07_top_route.rst
+R07  ctt_top   sign-off      29dab56, uncommitted flow changes  0         0         +8.9       n/a              0    7,528.1     r07_top_route.rst
+R07  ctt_top   sign-off      29dab56, uncommitted flow changes  0         0         +9.9       n/a              0    7,565.2     r07_top_route.rst
+R08  ctt_lane  sign-off      cbaa5ca                            0         0         +9.7       0                0    5,798.9     r08_lane_signoff_pass.rst
+===  ========  ============  =================================  ========  ========  =========  ===============  ===  ==========  ==========================
 
 R01 compared three values of SAMPLES at synthesis, whose own estimate of the
 layout met the clock with 2 to 9 ps to spare in each case. Its area is that
 of SAMPLES 5.
+
+The flow changes that R04 to R07 ran with were committed afterwards, as
+commits b774b97 and 18aac82, without further change.

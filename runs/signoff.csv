@@ -1,17 +1,17 @@
 name,figure,value
-ctt_lane,cell_area_um2,5766.75
-ctt_lane,core_area_um2,9379.2
-ctt_lane,die_area_um2,9815.9
-ctt_lane,excepted_endpoints,8499
+ctt_lane,cell_area_um2,5798.9
+ctt_lane,core_area_um2,9414.01
+ctt_lane,die_area_um2,9850.95
+ctt_lane,excepted_endpoints,8500
 ctt_lane,exceptions,22
-ctt_lane,hold_slack_ns,0.008689
+ctt_lane,hold_slack_ns,0.009663
 ctt_lane,max_delays_ns,0.6
 ctt_lane,period_ns,0.891
-ctt_lane,power_mw,18.3812
-ctt_lane,setup_slack_ns,0.027389
-ctt_lane,synth_cells,30568
-ctt_lane,timed_endpoints,24955
-ctt_lane,wire_length_um,156544
+ctt_lane,power_mw,18.5978
+ctt_lane,setup_slack_ns,0.03731
+ctt_lane,synth_cells,30931
+ctt_lane,timed_endpoints,24958
+ctt_lane,wire_length_um,165631
 ctt_top,bench_crossing_cycles,28
 ctt_top,cell_area_um2,7167.66
 ctt_top,core_area_um2,158062
