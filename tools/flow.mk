@@ -19,11 +19,32 @@ TOP_MACROS := fakeram7_64x256 fakeregfile_64x64 fakeram_256x128
 SHARED_SDC := $(addprefix $(PROJECT_DIR)/constraints/, ocv.sdc ports.sdc scan_func.sdc)
 LANE_SDC   := $(SHARED_SDC) $(wildcard $(PROJECT_DIR)/constraints/ctt_lane.*.sdc)
 TOP_SDC    := $(SHARED_SDC) $(PROJECT_DIR)/constraints/macros.sdc \
-              $(wildcard $(PROJECT_DIR)/constraints/ctt_top.*.sdc)
+              $(filter-out %/ctt_top.flat.sdc,$(wildcard $(PROJECT_DIR)/constraints/ctt_top.*.sdc))
 
 .PHONY: synth-lane floorplan-lane place-lane abstract-lane synth-top floorplan-top place-top \
         cts-lane grt-lane route-lane final-lane views-lane \
-        cts-top grt-top route-top final-top
+        cts-top grt-top route-top final-top views-top
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+# A stage is redone when the content of its inputs changes, not their dates,
+# because every checkout gives the files new dates. A stamp holds the
+# checksums of one stage's inputs and is rewritten only when they differ.
+STAMP_DIR := $(BUILD_DIR)/stamps
+
+# $(1) stamp name, $(2) input files
+define content_stamp
+$(STAMP_DIR)/$(1).sha256: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@cd $(PROJECT_DIR) && sha256sum $(sort $(patsubst $(PROJECT_DIR)/%,%,$(2))) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+stamp = $(STAMP_DIR)/$(1).sha256
 
 # ============================================================================
 # Synthesis
@@ -40,13 +61,17 @@ define synthesis
 	grep "FLOW-040" $(BUILD_DIR)/$(1)/synth/synth.log
 endef
 
-$(BUILD_DIR)/ctt_lane/synth/ctt_lane.v: $(LANE_RTL) $(LANE_SDC) $(PROJECT_DIR)/tools/synth.tcl
+$(eval $(call content_stamp,synth-lane,$(LANE_RTL) $(LANE_SDC) $(PROJECT_DIR)/tools/synth.tcl))
+
+$(BUILD_DIR)/ctt_lane/synth/ctt_lane.v: $(call stamp,synth-lane)
 	$(call synthesis,ctt_lane,$(LANE_RTL),,,u_rx_clk_mux rx_clk)
 
 synth-lane: $(BUILD_DIR)/ctt_lane/synth/ctt_lane.v
 
 # The lane stays a black box, placed later from its own layout's views
-$(BUILD_DIR)/ctt_top/synth/ctt_top.v: $(TOP_RTL) $(TOP_SDC) $(PROJECT_DIR)/tools/synth.tcl
+$(eval $(call content_stamp,synth-top,$(TOP_RTL) $(TOP_SDC) $(PROJECT_DIR)/tools/synth.tcl))
+
+$(BUILD_DIR)/ctt_top/synth/ctt_top.v: $(call stamp,synth-top)
 	$(call synthesis,ctt_top,$(TOP_RTL),ctt_lane,$(TOP_MACROS),)
 
 synth-top: $(BUILD_DIR)/ctt_top/synth/ctt_top.v
@@ -97,7 +122,9 @@ LANE_STAGE_FLOW := $(addprefix $(PROJECT_DIR)/flow/, ctt_lane/stages.mk ctt_lane
                    ctt_lane/post_cts.tcl repair_after_tree.tcl tree_constraints.tcl)
 LANE_FLOW    := $(filter-out $(LANE_STAGE_FLOW),$(wildcard $(PROJECT_DIR)/flow/ctt_lane/*)) $(STAGE_FLOW)
 
-$(LANE_RESULTS)/2_floorplan.odb: $(BUILD_DIR)/ctt_lane/synth/ctt_lane.v $(LANE_FLOW)
+$(eval $(call content_stamp,floorplan-lane,$(LANE_FLOW)))
+
+$(LANE_RESULTS)/2_floorplan.odb: $(BUILD_DIR)/ctt_lane/synth/ctt_lane.v $(call stamp,floorplan-lane)
 	$(call hand_over,ctt_lane)
 	$(call orfs_make,ctt_lane) do-1_synth
 	$(call constraints_stub,ctt_lane,1_synth.sdc)
@@ -125,7 +152,9 @@ LANE_ABSTRACT := $(BUILD_DIR)/ctt_lane/abstract
 
 # Placed views, for a first look at the top before the lane is routed. One
 # session a corner, so that each view has its own corner's delays
-$(LANE_ABSTRACT)/ctt_lane.lef: $(LANE_RESULTS)/3_place.odb $(PROJECT_DIR)/flow/abstract.tcl
+$(eval $(call content_stamp,abstract-lane,$(PROJECT_DIR)/flow/abstract.tcl))
+
+$(LANE_ABSTRACT)/ctt_lane.lef: $(LANE_RESULTS)/3_place.odb $(call stamp,abstract-lane)
 	mkdir -p $(LANE_ABSTRACT)
 	for view in WC:SS TC:TT BC:FF; do \
 	    $(call orfs_make,ctt_lane) CORNER=$${view%%:*} run RUN_SCRIPT=$(PROJECT_DIR)/flow/abstract.tcl \
@@ -168,7 +197,9 @@ CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_
                  BUFx16f_ASAP7_75t_L
 LANE_CTS_ARGS := -repair_clock_nets -buf_list {$(CLOCK_BUFFERS)} -max_skew 40 -max_slew 52
 
-$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(LANE_STAGE_FLOW)
+$(eval $(call content_stamp,cts-lane,$(LANE_STAGE_FLOW)))
+
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(call stamp,cts-lane)
 	$(call orfs_stage_make,ctt_lane) CTS_ARGS="$(LANE_CTS_ARGS)" do-cts
 	$(call tree_constraints_stub,ctt_lane,4_cts.sdc)
 	$(call report_corners,ctt_lane,4_cts)
@@ -196,7 +227,9 @@ $(LANE_FINAL)/ctt_lane.gds: $(LANE_RESULTS)/5_route.odb
 # corner's delays
 LANE_VIEWS := $(BUILD_DIR)/ctt_lane/views
 
-$(LANE_VIEWS)/ctt_lane_SS.lib: $(LANE_FINAL)/ctt_lane.gds $(PROJECT_DIR)/flow/views.tcl
+$(eval $(call content_stamp,views-lane,$(PROJECT_DIR)/flow/views.tcl))
+
+$(LANE_VIEWS)/ctt_lane_SS.lib: $(LANE_FINAL)/ctt_lane.gds $(call stamp,views-lane)
 	mkdir -p $(LANE_VIEWS)
 	for view in WC:SS TC:TT BC:FF; do \
 	    $(call orfs_make,ctt_lane) CORNER=$${view%%:*} run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl \
@@ -216,7 +249,10 @@ TOP_STAGE_FLOW := $(addprefix $(PROJECT_DIR)/flow/, ctt_top/stages.mk ctt_top/pr
                   tree_constraints.tcl)
 TOP_FLOW    := $(filter-out $(TOP_STAGE_FLOW),$(wildcard $(PROJECT_DIR)/flow/ctt_top/*)) $(STAGE_FLOW)
 
-$(TOP_RESULTS)/2_floorplan.odb: $(BUILD_DIR)/ctt_top/synth/ctt_top.v $(LANE_VIEWS)/ctt_lane_SS.lib $(TOP_FLOW)
+$(eval $(call content_stamp,floorplan-top,$(TOP_FLOW)))
+
+$(TOP_RESULTS)/2_floorplan.odb: $(BUILD_DIR)/ctt_top/synth/ctt_top.v $(LANE_VIEWS)/ctt_lane_SS.lib \
+                                $(call stamp,floorplan-top)
 	$(call hand_over,ctt_top)
 	$(call orfs_make,ctt_top) do-1_synth
 	$(call constraints_stub,ctt_top,1_synth.sdc)
@@ -237,12 +273,16 @@ place-top: $(TOP_RESULTS)/3_place.odb
 
 TOP_CTS_ARGS := -repair_clock_nets -buf_list {$(CLOCK_BUFFERS)} -max_skew 60 -max_slew 52
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAGE_FLOW)
+$(eval $(call content_stamp,cts-top,$(TOP_STAGE_FLOW)))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call stamp,cts-top)
 	$(call orfs_stage_make,ctt_top) CTS_ARGS="$(TOP_CTS_ARGS)" do-cts
 	$(call tree_constraints_stub,ctt_top,4_cts.sdc)
 	$(call report_corners,ctt_top,4_cts)
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(PROJECT_DIR)/tools/hooks/ctt_top_pre_global_route.tcl
+$(eval $(call content_stamp,grt-top,$(PROJECT_DIR)/tools/hooks/ctt_top_pre_global_route.tcl))
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call stamp,grt-top)
 	$(call orfs_stage_make,ctt_top) PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/tools/hooks/ctt_top_pre_global_route.tcl \
 	    do-5_1_grt
 	$(call tree_constraints_stub,ctt_top,5_1_grt.sdc)
@@ -263,10 +303,24 @@ $(TOP_FINAL)/ctt_top.gds: $(TOP_RESULTS)/5_route.odb $(LANE_FINAL)/ctt_lane.gds
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/ctt_top.gds
 	$(call report_corners,ctt_top,6_final)
 
+# Hand-off views of the block, one session a corner as for the lane
+TOP_VIEWS     := $(BUILD_DIR)/ctt_top/views
+TOP_SRAM_LIBS := $(foreach sram,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+
+$(TOP_VIEWS)/ctt_top_SS.lib: $(TOP_FINAL)/ctt_top.gds $(call stamp,views-lane)
+	mkdir -p $(TOP_VIEWS)
+	for view in WC:SS TC:TT BC:FF; do \
+	    $(call orfs_make,ctt_top) CORNER=$${view%%:*} run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl \
+	        ADDITIONAL_LIBS="$(TOP_SRAM_LIBS) $(LANE_VIEWS)/ctt_lane_$${view##*:}.lib" \
+	        VIEW_CORNER=$${view##*:} VIEW_DIR=$(TOP_VIEWS) \
+	        RUN_LOG_NAME_STEM=views_$${view##*:} > $(TOP_VIEWS)/views_$${view##*:}.log 2>&1 || exit 1; \
+	done
+
 cts-top: $(TOP_RESULTS)/4_cts.odb
 grt-top: $(TOP_RESULTS)/5_1_grt.odb
 route-top: $(TOP_RESULTS)/5_route.odb
 final-top: $(TOP_FINAL)/ctt_top.gds
+views-top: $(TOP_VIEWS)/ctt_top_SS.lib
 
 # ============================================================================
 # Floorplan and scan checks
