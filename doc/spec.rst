@@ -840,7 +840,10 @@ clock-to-output at FF. Hold cells are added only where that is not enough.
 Each rx clock has a compact tree in its lane's outer part, with insertion of
 350 ps or less from the lane pin and skew of 80 ps or less. The rx_data capture
 registers take an early branch of that tree, which keeps the hold delay that
-the 50 ps minimum input delay needs to a few cells a bit. The write pointer
+the 50 ps minimum input delay needs to a few cells a bit. The branch buffer is
+fed from the tree net whose arrival at SS comes closest to 40 ps ahead of the
+mean rx register arrival, less the buffer's own delay, so that the branch stays
+inside the 80 ps skew. The write pointer
 registers and the first synchronizer stages of the Gray bus sit as one group
 where the rx and core trees meet.
 

@@ -58,8 +58,14 @@ puts "rx clock mux: $moved core_clk pins moved to [$core_root_net getName], rx_c
 # Early branch for the link capture registers
 # ============================================================================
 # The registers that take rx_data and rx_valid are moved from the leaves of
-# the rx tree to a buffer on its root net. Their clock then comes earlier,
-# so hold against the 50 ps minimum input delay needs only a few cells.
+# the rx tree to a buffer of their own. It is fed from the tree net whose
+# arrival comes closest to RX_CAPTURE_LEAD_PS ahead of the mean register
+# arrival, less the buffer's delay. Their clock then comes early enough that
+# hold against the 50 ps minimum input delay needs only a few cells a bit,
+# and late enough that the rx skew stays within its 80 ps.
+source [file dirname [info script]]/../tree_constraints.tcl
+estimate_parasitics -placement
+
 set capture {}
 foreach inst [$block getInsts] {
     if {[string match {rx_data_q*} [$inst getName]] || [string match {rx_valid_q*} [$inst getName]]} {
@@ -67,7 +73,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Climb over tree buffers and pairs of inverters to the root net
 proc tree_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -76,6 +81,21 @@ proc tree_driver {net} {
     }
     return ""
 }
+
+proc is_tree_cell {inst} {
+    return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+# Late arrival of rx_clk at a pin in the slow corner
+proc rx_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {[regexp {\(rx_clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+        return $late
+    }
+    return ""
+}
+
+# Root: climb over tree buffers and pairs of inverters
 set net  [[[lindex $capture 0] findITerm CLK] getNet]
 set root $net
 set inversions 0
@@ -93,6 +113,25 @@ while {[set driver [tree_driver $net]] ne ""} {
     }
 }
 
+# Mean arrival at the other rx registers
+set arrivals {}
+set count 0
+foreach pin [all_registers -clock_pins -edge_triggered -clock rx_clk] {
+    set inst_name [get_full_name [get_cells -of_objects $pin]]
+    if {[string match {rx_data_q*} $inst_name] || [string match {rx_valid_q*} $inst_name]} {
+        continue
+    }
+    if {[incr count] % 10} {
+        continue
+    }
+    set late [rx_arrival $pin]
+    if {$late ne ""} {
+        lappend arrivals $late
+    }
+}
+set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $::env(RX_CAPTURE_LEAD_PS) \
+                    - $::env(RX_CAPTURE_BUFFER_PS)}]
+
 set x 0
 set y 0
 foreach inst $capture {
@@ -100,13 +139,61 @@ foreach inst $capture {
     incr x $inst_x
     incr y $inst_y
 }
+set capture_x [expr {$x / [llength $capture]}]
+set capture_y [expr {$y / [llength $capture]}]
+
+# Tree nets under the root, over tree cells only, that are even inversions
+set nets {}
+set pending [list [list $root 0]]
+while {[llength $pending]} {
+    lassign [lindex $pending 0] net depth
+    set pending [lrange $pending 1 end]
+    if {$depth % 2 == 0} {
+        lappend nets $net
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_tree_cell $inst]} {
+            set step [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
+            lappend pending [list [[$inst findITerm Y] getNet] [expr {$depth + $step}]]
+        }
+    }
+}
+
+set chosen ""
+foreach reach {20 40 80 1000} {
+    set best 1e9
+    foreach net $nets {
+        set driver [tree_driver $net]
+        if {$driver eq "" || ![is_tree_cell $driver]} {
+            continue
+        }
+        lassign [$driver getLocation] x y
+        if {abs($x - $capture_x) + abs($y - $capture_y) > [ord::microns_to_dbu $reach]} {
+            continue
+        }
+        set late [rx_arrival [get_pins [$driver getName]/Y]]
+        if {$late ne "" && abs($late - $target) < $best} {
+            set best [expr {abs($late - $target)}]
+            set chosen $net
+            set chosen_late $late
+        }
+    }
+    if {$chosen ne ""} {
+        break
+    }
+}
+if {$chosen eq ""} {
+    error "rx capture branch: no tree net with an arrival found under [$root getName]"
+}
+
 set buffer [odb::dbInst_create $block [$db findMaster $::env(RX_CAPTURE_CLOCK_BUFFER)] \
                 rx_capture_clock_buffer]
-$buffer setLocation [expr {$x / [llength $capture]}] [expr {$y / [llength $capture]}]
+$buffer setLocation $capture_x $capture_y
 $buffer setPlacementStatus PLACED
 set branch [odb::dbNet_create $block rx_capture_clock]
 $branch setSigType CLOCK
-[$buffer findITerm A] connect $root
+[$buffer findITerm A] connect $chosen
 [$buffer findITerm Y] connect $branch
 
 set old_nets {}
@@ -141,8 +228,7 @@ while {[llength $pending]} {
     incr removed
 }
 global_connect
-puts [format "rx capture branch: %d registers on %s from %s, %d tree cells removed" \
-          [llength $capture] [$branch getName] [$root getName] $removed]
+puts [format "rx capture branch: %d registers on %s from %s at %.1f ps, aim %.1f ps, %d tree cells removed" \
+          [llength $capture] [$branch getName] [$chosen getName] $chosen_late $target $removed]
 
-source [file dirname [info script]]/../tree_constraints.tcl
 source [file dirname [info script]]/../repair_after_tree.tcl

@@ -22,6 +22,8 @@ export POST_CTS_TCL            = $(LANE_FLOW)/post_cts.tcl
 export LEVEL_SDC               = $(abspath $(LANE_FLOW)/../../constraints/ctt_lane.func.sdc)
 export LEVEL_SHIFT_SDC         = $(abspath $(LANE_FLOW)/../../constraints/ctt_lane.shift.sdc)
 export RX_CAPTURE_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
+export RX_CAPTURE_LEAD_PS      = 40
+export RX_CAPTURE_BUFFER_PS    = 20
 
 # Slack margins in ps. Hold inside the lane reads a few ps worse in flat
 # timing than alone, so the margin keeps that in hand.
