@@ -288,8 +288,15 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call stamp,grt-top)
 	$(call tree_constraints_stub,ctt_top,5_1_grt.sdc)
 	$(call report_corners,ctt_top,5_1_grt)
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(call orfs_stage_make,ctt_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The routed top gets a timing ECO on its own extraction before fill
+TOP_ECO := $(PROJECT_DIR)/tools/hooks/ctt_top_routed_eco.tcl
+
+$(eval $(call content_stamp,route-top,$(TOP_ECO)))
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamp,route-top)
+	$(call orfs_stage_make,ctt_top) POST_DETAIL_ROUTE_TCL=$(TOP_ECO) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
+	    do-5_2_route
+	$(call orfs_stage_make,ctt_top) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call report_corners,ctt_top,5_route)
 
 TOP_FINAL := $(BUILD_DIR)/ctt_top/final
