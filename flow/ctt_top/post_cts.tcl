@@ -66,11 +66,11 @@ proc core_arrival {pin} {
 # ============================================================================
 # SRAM clock pins
 # ============================================================================
-# Each SRAM clock pin gets a buffer of its own, fed from the tree net near it
-# whose arrival comes closest to 50 ps ahead of the mean register arrival,
-# less the buffer's delay. The macros' hold time then does not need a chain
-# of delay cells on every input, and the macro's pin load stays off the
-# registers' clock nets.
+# Each SRAM clock pin gets a buffer of its own, fed from the tree net whose
+# arrival, with the buffer's delay and the wire to the pin, comes closest to
+# SRAM_CLOCK_LEAD_PS ahead of the mean register arrival. The macros' hold
+# time then does not need a chain of delay cells on every input, and the
+# macro's pin load stays off the registers' clock nets.
 set arrivals {}
 set count 0
 foreach pin [all_registers -clock_pins -edge_triggered] {
@@ -82,8 +82,7 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
         lappend arrivals $late
     }
 }
-set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $::env(SRAM_CLOCK_LEAD_PS) \
-                    - $::env(SRAM_CLOCK_BUFFER_PS)}]
+set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $::env(SRAM_CLOCK_LEAD_PS)}]
 
 foreach entry $::sram_clocks {
     lassign $entry inst_name pin_name root_name
@@ -109,27 +108,30 @@ foreach entry $::sram_clocks {
     }
 
     set chosen ""
-    foreach reach {40 80 160 1000} {
-        set best 1e9
-        foreach net $nets {
-            set driver [net_driver $net]
-            if {$driver eq "" || ![is_tree_cell $driver]} {
-                continue
-            }
-            lassign [$driver getLocation] x y
-            if {abs($x - $pin_x) + abs($y - $pin_y) > [ord::microns_to_dbu $reach]} {
-                continue
-            }
-            set late [core_arrival [get_pins [$driver getName]/Y]]
-            if {$late ne "" && abs($late - $target) < $best} {
-                set best [expr {abs($late - $target)}]
-                set chosen $net
-                set chosen_late $late
-            }
+    set best 1e9
+    foreach net $nets {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![is_tree_cell $driver]} {
+            continue
         }
-        if {$chosen ne ""} {
-            break
+        lassign [$driver getLocation] x y
+        set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+        if {$distance > $::env(SRAM_CLOCK_REACH_UM)} {
+            continue
         }
+        set late [core_arrival [get_pins [$driver getName]/Y]]
+        if {$late eq ""} {
+            continue
+        }
+        set expected [expr {$late + $::env(SRAM_CLOCK_BUFFER_PS) + $distance * $::env(SRAM_CLOCK_WIRE_PS_PER_UM)}]
+        if {abs($expected - $target) < $best} {
+            set best [expr {abs($expected - $target)}]
+            set chosen $net
+            set chosen_late $expected
+        }
+    }
+    if {$chosen eq ""} {
+        error "SRAM $inst_name/$pin_name: no tree net within $::env(SRAM_CLOCK_REACH_UM) um"
     }
     set buffer [odb::dbInst_create $block [$db findMaster $::env(SRAM_CLOCK_BUFFER)] \
                     "[string map {. _} $inst_name]_${pin_name}_buffer"]
@@ -140,8 +142,8 @@ foreach entry $::sram_clocks {
     [$buffer findITerm A] connect $chosen
     [$buffer findITerm Y] connect $branch
     [$sram findITerm $pin_name] connect $branch
-    puts [format "SRAM %s/%s: clock from %s at %.1f ps, aim %.1f ps" $inst_name $pin_name \
-              [$chosen getName] $chosen_late $target]
+    puts [format "SRAM %s/%s: clock from %s, %.1f ps expected at the pin, aim %.1f ps" \
+              $inst_name $pin_name [$chosen getName] $chosen_late $target]
 }
 
 # ============================================================================

@@ -26,9 +26,11 @@ export SRAM_MASTERS           = $(SRAMS)
 export CLOCK_PORT_BUFFER      = BUFx4f_ASAP7_75t_L
 export SHIFT_DELAY_CELL       = BUFx2_ASAP7_75t_R
 export SHIFT_BALANCE_PS       = 20
-export SRAM_CLOCK_LEAD_PS     = 50
-export SRAM_CLOCK_BUFFER      = BUFx4f_ASAP7_75t_L
-export SRAM_CLOCK_BUFFER_PS   = 18
+export SRAM_CLOCK_LEAD_PS        = 10
+export SRAM_CLOCK_BUFFER         = BUFx4f_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER_PS      = 18
+export SRAM_CLOCK_WIRE_PS_PER_UM = 0.1
+export SRAM_CLOCK_REACH_UM       = 200
 
 # Slack margins in ps
 export SETUP_SLACK_MARGIN = 5
