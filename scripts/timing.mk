@@ -2,8 +2,8 @@
 # timing.mk : clock targets, flat timing and cell mix
 # ----------------------------------------------------------------------------
 TIMING_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-TIMING_BUILD    := $(TIMING_ROOT)/build
-TIMING_OUT      := $(TIMING_BUILD)/timing
+TIMING_BUILD    ?= $(TIMING_ROOT)/build
+TIMING_OUT      ?= $(TIMING_BUILD)/timing
 TIMING_PLATFORM ?= /opt/orfs/flow/platforms/asap7
 TIMING_THREADS  ?= 4
 TIMING_STA      ?= sta
@@ -44,23 +44,28 @@ timing_macro_libs = $(foreach sram,$(TIMING_SRAMS),$(TIMING_NLDM)/$(sram).lib)
 # Inputs of each level
 # ============================================================================
 # Parasitics are those that the sign-off run extracted from the routed layout.
-LANE_NETLIST := $(TIMING_BUILD)/ctt_lane/final/ctt_lane.v
-TOP_NETLIST  := $(TIMING_BUILD)/ctt_top/final/ctt_top.v
+# TIMING_BUILD points every input at a copy of the build folder.
+TIMING_LANE_NETLIST ?= $(TIMING_BUILD)/ctt_lane/final/ctt_lane.v
+TIMING_TOP_NETLIST  ?= $(TIMING_BUILD)/ctt_top/final/ctt_top.v
+TIMING_SIGNOFF      ?= $(TIMING_BUILD)/signoff
 # $(1) level, $(2) corner
-timing_spef = $(TIMING_BUILD)/signoff/$(1)/parasitics/$(2).spef
+timing_spef = $(TIMING_SIGNOFF)/$(1)/parasitics/$(2).spef
 
 # The link capture registers hang on an early branch of the rx tree by
 # design. Their skew is judged with the rest and also shown apart.
 TIMING_OFFSET_REGISTERS ?= *rx_data_q* *rx_valid_q*
 
+# The lanes' own exceptions under each instance, for the top read flat
+TOP_FLAT_SDC := constraints/ctt_top.flat.sdc
+
 # $(1) corner
 lane_session = TIMING_CORNER=$(1) TIMING_TOP=ctt_lane \
                TIMING_LIBS="$(call timing_libs,$(1))" \
-               TIMING_NETLISTS="$(LANE_NETLIST)" \
+               TIMING_NETLISTS="$(TIMING_LANE_NETLIST)" \
                TIMING_SPEF="$(call timing_spef,ctt_lane,$(1))"
 top_session  = TIMING_CORNER=$(1) TIMING_TOP=ctt_top \
                TIMING_LIBS="$(call timing_libs,$(1)) $(timing_macro_libs)" \
-               TIMING_NETLISTS="$(TOP_NETLIST) $(LANE_NETLIST)" \
+               TIMING_NETLISTS="$(TIMING_TOP_NETLIST) $(TIMING_LANE_NETLIST)" \
                TIMING_SPEF="$(call timing_spef,ctt_top,$(1)) \
                    $(foreach lane,$(TIMING_LANES),u_lane$(lane)=$(call timing_spef,ctt_lane,$(1)))"
 
@@ -86,7 +91,7 @@ clock-targets-lane: $(TIMING_LIBRARY_COPIES)
 
 clock-targets-top: $(TIMING_LIBRARY_COPIES)
 	status=0; $(foreach corner,$(TIMING_CORNERS),$(call timing_run,$(call top_session,$(corner)), \
-	    constraints/ctt_top.func.sdc,clock_targets.tcl, \
+	    constraints/ctt_top.func.sdc $(TOP_FLAT_SDC),clock_targets.tcl, \
 	    $(TIMING_OUT)/clock_targets/ctt_top_$(corner).log) || status=1;) exit $$status
 
 # The lane at SS with the skew limits a tenth of the specification's, so
@@ -99,9 +104,8 @@ clock-targets-bad: $(TIMING_LIBRARY_COPIES)
 # ============================================================================
 # Flat timing
 # ============================================================================
-# The lane alone, with its own constraints, stands in for the top until the
-# top is routed. TOP_EXTRA_SDC names further constraint files for the flat
-# top, read after the mode's own.
+# TOP_EXTRA_SDC names further constraint files for the flat top, read after
+# the mode's own and the lanes' exceptions.
 flat-timing-lane: $(TIMING_LIBRARY_COPIES)
 	status=0; $(foreach corner,$(TIMING_CORNERS),$(foreach mode,$(TIMING_MODES), \
 	    $(call timing_run,$(call lane_session,$(corner)),constraints/ctt_lane.$(mode).sdc, \
@@ -109,7 +113,7 @@ flat-timing-lane: $(TIMING_LIBRARY_COPIES)
 
 flat-timing-top: $(TIMING_LIBRARY_COPIES)
 	status=0; $(foreach corner,$(TIMING_CORNERS),$(foreach mode,$(TIMING_MODES), \
-	    $(call timing_run,$(call top_session,$(corner)),constraints/ctt_top.$(mode).sdc $(TOP_EXTRA_SDC), \
+	    $(call timing_run,$(call top_session,$(corner)),constraints/ctt_top.$(mode).sdc $(TOP_FLAT_SDC) $(TOP_EXTRA_SDC), \
 	    flat_timing.tcl,$(TIMING_OUT)/flat/ctt_top_$(mode)_$(corner).log) || status=1;)) exit $$status
 
 # The lane in shift mode at FF with a hold uncertainty of 50 ps in place of
