@@ -17,13 +17,16 @@ CHECK_DIR := build/checks
 comma     := ,
 
 .PHONY: help test model model-test cases bench coverage mutants \
-        ci-mutants ci-flow ci-early ci-floorplan ci-sim
+        ci-mutants ci-flow ci-early ci-floorplan ci-sim \
+        feeds handoff signoff signoff-lane signoff-top
 
 help:
 	@echo "make test        the checks that CI runs (see README)"
 	@echo "make model       Murphi models of the alignment protocol"
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make synth-lane place-lane abstract-lane synth-top place-top"
+	@echo "make signoff     both levels to GDS, the sign-off command and own scripts"
+	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 
 # ============================================================================
 # Models and cases
@@ -57,6 +60,55 @@ mutants:
 	$(call signoff_only,ctt_lane,mutants,ctt_lane-mutants)
 	$(call signoff_only,ctt_top,mutants,ctt_top-mutants)
 
+
+# ============================================================================
+# Hand-off and sign-off
+# ============================================================================
+# The supply feed points follow the routed layouts, and both configurations
+# include the committed copies, which the sign-off command compares with
+# these.
+FEEDS_DIR := build/feeds
+
+feeds: final-top
+	mkdir -p $(FEEDS_DIR)
+	$(PYTHON) scripts/feed_points.py --top-def build/ctt_top/final/ctt_top.def \
+	    --lane-def build/ctt_lane/final/ctt_lane.def \
+	    --top-out $(FEEDS_DIR)/ctt_top.feeds.toml --lane-out $(FEEDS_DIR)/ctt_lane.feeds.toml
+
+HANDOFF_DIR := build/handoff
+
+# $(1) level
+define handoff_level
+	mkdir -p $(HANDOFF_DIR)/$(1)
+	cp build/$(1)/final/$(1).gds build/$(1)/final/$(1).v build/$(1)/views/$(1).lef \
+	    build/$(1)/views/$(1)_SS.lib build/$(1)/views/$(1)_TT.lib build/$(1)/views/$(1)_FF.lib \
+	    build/$(1)/orfs/results/asap7/$(1)/base/6_final.spef $(HANDOFF_DIR)/$(1)/
+	mv $(HANDOFF_DIR)/$(1)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+	cp constraints/$(1).*.sdc constraints/ocv.sdc constraints/ports.sdc constraints/scan_func.sdc \
+	    $(HANDOFF_DIR)/$(1)/
+endef
+
+handoff: views-lane views-top
+	$(call handoff_level,ctt_lane)
+	$(call handoff_level,ctt_top)
+	cp constraints/macros.sdc $(HANDOFF_DIR)/ctt_top/
+
+# Every level from its committed sources to GDS, then the sign-off command
+# level by level, lane first, and the project's own scripts. Each step runs
+# even after a failure, and the target fails if any step did.
+SIGNOFF_STEPS := handoff feeds signoff-lane signoff-top scan-lane scan-top xcheck-top \
+                 timing-lane timing-top
+
+signoff:
+	status=0; for step in $(SIGNOFF_STEPS); do \
+	    $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
+	done; exit $$status
+
+signoff-lane: views-lane
+	$(SIGNOFF) run signoff/ctt_lane.toml --out build/signoff/ctt_lane
+
+signoff-top: final-top
+	$(SIGNOFF) run signoff/ctt_top.toml --out build/signoff/ctt_top
 
 # ============================================================================
 # CI

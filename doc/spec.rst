@@ -832,10 +832,14 @@ skew over every core_clk register      100
 =====================================  ===========
 
 The top's own registers are delayed to the lanes' internal latency, read from
-the lane timing views, so the skew holds over the flat block. The SRAM clock
-pins are taken about 50 ps ahead of the registers that drive them, inside the
-skew budget, because the macros' derated hold of 55 ps exceeds a register's
-clock-to-output at FF. Hold cells are added only where that is not enough.
+the lane timing views, so the skew holds over the flat block. Each SRAM clock
+pin has a buffer of its own, fed from the tree net whose arrival, with the
+buffer and the wire to the pin, comes closest to 10 ps ahead of the mean
+register arrival. The lead helps the SRAM inputs' hold, because the macros'
+derated hold of 55 ps exceeds a register's clock-to-output at FF, and hold
+cells make up the rest. It is kept small because the calibration rows reach
+the outer SRAMs over 300 um of wire, and with a 35 ps lead those writes
+missed setup by 110 ps after routing.
 
 Each rx clock has a compact tree in its lane's outer part, with insertion of
 350 ps or less from the lane pin and skew of 80 ps or less. The rx_data capture
@@ -867,9 +871,27 @@ top    2.0%
 total  3.0%
 =====  =============
 
+The block is fed from a bump array over its M9 mesh. The bumps stand on a
+40 um pitch in rows around the die's centre line, one on every M9 strap, and
+the two rails alternate along a row and along a strap. Each bump's pad covers
+16 um of its strap, and the analysis feeds it at five points over that length.
+The grid dimensions are listed below.
+
+=====  ==========  ==========  ==========  ================================
+Layer  Width (um)  Pitch (um)  Direction   Use
+=====  ==========  ==========  ==========  ================================
+M5     0.12        5.4         vertical    top and lane cell rows
+M6     0.288       5.4         horizontal  lane supply pins, top straps
+M7     0.544       10.8        vertical    top straps over lanes and SRAMs
+M8     1.6         40          horizontal  top mesh
+M9     1.6         40          vertical    top mesh, bump landing
+=====  ==========  ==========  ==========  ================================
+
 The lane's own analysis is fed at the points where the top's M7 straps cross
-its M6 pins, so no part of the grid falls outside both shares. The SRAM powers
-used in the analysis are listed below.
+its M6 pins, read from lane 0 of the routed top, so no part of the grid falls
+outside both shares. The feed points of both levels are generated from the
+routed layouts by ``scripts/feed_points.py``. The SRAM powers used in the
+analysis are listed below.
 
 =================  ==========  =====
 Macro              Power (mW)  Count

@@ -1,13 +1,18 @@
 # ----------------------------------------------------------------------------
 # ctt_lane.toml : sign-off configuration of the lane partition
 # ----------------------------------------------------------------------------
-include = "signoff/ctt_lane.limits.toml"
+include = ["signoff/ctt_lane.limits.toml", "signoff/ctt_lane.feeds.toml"]
 design  = "designs/ctt_lane.json"
 
 [files]
 synth = "build/ctt_lane/synth/ctt_lane.v"
 def   = "build/ctt_lane/final/ctt_lane.def"
 gds   = "build/ctt_lane/final/ctt_lane.gds"
+
+# The supply feed points are generated from the routed layouts (make feeds)
+[[rebuilt]]
+committed = "signoff/ctt_lane.feeds.toml"
+built     = "build/feeds/ctt_lane.feeds.toml"
 
 # ============================================================================
 # Port budgets

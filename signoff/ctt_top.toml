@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # ctt_top.toml : sign-off configuration of the block top
 # ----------------------------------------------------------------------------
-include = "signoff/ctt_top.limits.toml"
+include = ["signoff/ctt_top.limits.toml", "signoff/ctt_top.feeds.toml"]
 design  = "design.json"
 patience = 4
 
@@ -9,6 +9,11 @@ patience = 4
 synth = "build/ctt_top/synth/ctt_top.v"
 def   = "build/ctt_top/final/ctt_top.def"
 gds   = "build/ctt_top/final/ctt_top.gds"
+
+# The supply feed points are generated from the routed layouts (make feeds)
+[[rebuilt]]
+committed = "signoff/ctt_top.feeds.toml"
+built     = "build/feeds/ctt_top.feeds.toml"
 
 # ============================================================================
 # Port budgets
