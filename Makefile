@@ -99,9 +99,13 @@ handoff: views-lane views-top
 SIGNOFF_STEPS := handoff feeds signoff-lane signoff-top scan-lane scan-top xcheck-top \
                  timing-lane timing-top
 
+# The scan shift runs on the final netlists here, and on the placed ones in CI
+FINAL_NETLISTS := LANE_NETLIST=$(CURDIR)/build/ctt_lane/final/ctt_lane.v \
+                  TOP_NETLIST=$(CURDIR)/build/ctt_top/final/ctt_top.v
+
 signoff:
 	status=0; for step in $(SIGNOFF_STEPS); do \
-	    $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
+	    $(MAKE) --no-print-directory $$step $(FINAL_NETLISTS) || { echo "make signoff: $$step failed"; status=1; }; \
 	done; exit $$status
 
 signoff-lane: views-lane

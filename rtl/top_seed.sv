@@ -143,12 +143,16 @@ module top_seed (
     // edge_* until step 4, where the tower to the left needs it. *_cand is
     // the crystal's standing as a seed so far. The rotation runs every cycle
     // because group 0 reads only what group 0 wrote.
+    //
+    // The one-bit arrays are declared with descending ranges. With [2][4],
+    // the RTL reader of the equivalence check packs element u of a row at
+    // bit 3-u and pairs it with the netlist's register of element 3-u.
     logic [15:0] ring_energy [2][4][5];
     logic        ring_cand   [2][4][5];
     logic [15:0] hold_energy [2][4];
-    logic        hold_cand   [2][4];
+    logic        hold_cand   [1:0][3:0];
     logic [15:0] edge_energy [2][4];
-    logic        edge_cand   [2][4];
+    logic        edge_cand   [1:0][3:0];
 
     // ------------------------------------------------------------------------
     // Pair comparisons
