@@ -872,21 +872,24 @@ total  3.0%
 =====  =============
 
 The block is fed from a bump array over its M9 mesh. The bumps stand on a
-40 um pitch in rows around the die's centre line, one on every M9 strap, and
-the two rails alternate along a row and along a strap. Each bump's pad covers
-16 um of its strap, and the analysis feeds it at five points over that length.
-The grid dimensions are listed below.
+square 40 um lattice, and the two rails alternate like a chessboard. Each
+bump's pad is 16 um square and is centred between a VDD and a VSS strap, so
+that it overlaps two straps of its rail, and the analysis feeds each of them
+at five points over the pad's height. The grid dimensions are listed below.
 
 =====  ==========  ==========  ==========  ================================
 Layer  Width (um)  Pitch (um)  Direction   Use
 =====  ==========  ==========  ==========  ================================
-M5     0.12        5.4         vertical    top and lane cell rows
+M5     0.12        5.4, 1.35   vertical    lane cell rows, top cell rows
 M6     0.288       5.4         horizontal  lane supply pins, top straps
 M7     0.544       10.8        vertical    top straps over lanes and SRAMs
-M8     1.6         40          horizontal  top mesh
-M9     1.6         40          vertical    top mesh, bump landing
+M8     2.0         10          horizontal  top mesh
+M9     2.0         10          vertical    top mesh, bump landing
 =====  ==========  ==========  ==========  ================================
 
+The top's M5 straps stand four times as dense as the lane's, because the
+map SRAMs in the band's middle draw 2.0 mW each through short M4 pin strips,
+and M8 and M9 take the widest straps that the kit allows at a 10 um pitch.
 The lane's own analysis is fed at the points where the top's M7 straps cross
 its M6 pins, read from lane 0 of the routed top, so no part of the grid falls
 outside both shares. The feed points of both levels are generated from the

@@ -4,11 +4,10 @@
 # ----------------------------------------------------------------------------
 """Write the sign-off command's power.sources for both levels.
 
-The top is fed by a bump array over its M9 straps. Bumps stand in rows
-BUMP_PITCH apart around the die's centre line, one on every M9 strap, and
-the two rails alternate along a row and along a strap, so that every bump
-is a bump pitch from its neighbours. A bump's pad covers PAD um of its
-strap, and the feed points are spread over that length.
+The top is fed by a bump array over its M9 straps. Bumps stand on a square
+lattice BUMP_PITCH apart, centred on the die, and the two rails alternate
+like a chessboard. A bump's pad is PAD um square, and it feeds the straps of
+its rail under it at points spread over its height.
 
 The lane is fed where the top's M7 straps cross its M6 supply pins, read
 from one placed lane instance of the routed top.
@@ -107,34 +106,44 @@ def top_sources(text):
     scale = units(text)
     die = die_area(text, scale)
     straps = stripes(text, scale, "M9")
-    columns = sorted({(round(x1, 3), rail) for rail in RAILS for x1, y1, x2, y2, width in straps[rail]
-                      if x1 == x2})
-    if not columns:
-        sys.exit(f"{sys.argv[0]}: the M9 straps are not vertical")
+    for rail in RAILS:
+        if any(x1 != x2 for x1, y1, x2, y2, width in straps[rail]):
+            sys.exit(f"{sys.argv[0]}: the M9 straps of {rail} are not all vertical")
 
-    # Rows around the die's centre line, inside every strap's length
+    # Bump sites on a square lattice near the die's centre, inside every
+    # strap. The columns stand midway between a VDD and a VSS strap, so that
+    # every pad overlaps as many straps of one rail as of the other.
     low = max(min(y1, y2) for rail in RAILS for x1, y1, x2, y2, width in straps[rail])
     high = min(max(y1, y2) for rail in RAILS for x1, y1, x2, y2, width in straps[rail])
-    centre = (die[1] + die[3]) / 2
-    rows = []
-    for step in range(-20, 21):
-        y = centre + (step + 0.5) * BUMP_PITCH
-        if y - PAD / 2 >= low and y + PAD / 2 <= high:
-            rows.append((step, y))
+    centre_x = (die[0] + die[2]) / 2
+    centre_y = (die[1] + die[3]) / 2
+    power_x = min((x1 for x1, y1, x2, y2, width in straps["VDD"]), key=lambda x: abs(x - centre_x))
+    ground_x = min((x1 for x1, y1, x2, y2, width in straps["VSS"]), key=lambda x: abs(x - power_x))
+    centre_x = (power_x + ground_x) / 2 - BUMP_PITCH / 2
+    sites = []
+    for column in range(-20, 21):
+        x = centre_x + (column + 0.5) * BUMP_PITCH
+        if x - PAD / 2 < die[0] or x + PAD / 2 > die[2]:
+            continue
+        for row in range(-20, 21):
+            y = centre_y + (row + 0.5) * BUMP_PITCH
+            if y - PAD / 2 >= low and y + PAD / 2 <= high:
+                sites.append((column, row, x, y))
 
-    # Pairs of straps of the two rails share a bump column
-    pairs = sorted({round(x / BUMP_PITCH) for x, rail in columns})
+    # The rails alternate like a chessboard. A bump feeds every strap of its
+    # rail that its pad overlaps, at points spread over the pad's height.
     sources = {rail: [] for rail in RAILS}
     bumps = {rail: 0 for rail in RAILS}
-    for x, rail in columns:
-        column = pairs.index(round(x / BUMP_PITCH))
-        for step, y in rows:
-            if RAILS[(column + step) % 2] != rail:
-                continue
-            bumps[rail] += 1
+    for column, row, x, y in sites:
+        rail = RAILS[(column + row) % 2]
+        under = sorted({x1 for x1, y1, x2, y2, width in straps[rail] if abs(x1 - x) < (PAD + width) / 2})
+        if not under:
+            sys.exit(f"{sys.argv[0]}: no {rail} strap under the bump at ({x:.1f}, {y:.1f})")
+        bumps[rail] += 1
+        for strap_x in under:
             for point in range(PAD_POINTS):
                 offset = -PAD / 2 + point * PAD / (PAD_POINTS - 1)
-                sources[rail].append(("M9", x, round(y + offset, 3)))
+                sources[rail].append(("M9", strap_x, round(y + offset, 3)))
     return sources, bumps
 
 

@@ -18,11 +18,11 @@ define_pdn_grid -name block -voltage_domains CORE
 
 add_pdn_stripe -grid block -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid block -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid block -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid block -layer M5 -width 0.12  -spacing 0.072 -pitch 1.35 -offset 0.300
 add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid block -layer M8 -width 1.6   -spacing 1.6   -pitch 40.0 -offset 10.0
-add_pdn_stripe -grid block -layer M9 -width 1.6   -spacing 1.6   -pitch 40.0 -offset 10.0
+add_pdn_stripe -grid block -layer M8 -width 2.0   -spacing 3.0   -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid block -layer M9 -width 2.0   -spacing 3.0   -pitch 10.0 -offset 2.0
 
 # Default via arrays between M6 and M7, and between M8 and M9, break the
 # cut spacing rules, so their cuts get wider pitches.
