@@ -18,7 +18,7 @@ comma     := ,
 
 .PHONY: help test model model-test cases bench coverage mutants \
         ci-mutants ci-flow ci-early ci-floorplan ci-sim \
-        feeds handoff signoff signoff-lane signoff-top
+        feeds handoff signoff signoff-lane signoff-top picture
 
 help:
 	@echo "make test        the checks that CI runs (see README)"
@@ -108,11 +108,22 @@ signoff:
 	    $(MAKE) --no-print-directory $$step $(FINAL_NETLISTS) || { echo "make signoff: $$step failed"; status=1; }; \
 	done; exit $$status
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures
+SIGNOFF_FLAGS ?=
+
 signoff-lane: views-lane
-	$(SIGNOFF) run signoff/ctt_lane.toml --out build/signoff/ctt_lane
+	$(SIGNOFF) run signoff/ctt_lane.toml $(SIGNOFF_FLAGS) --out build/signoff/ctt_lane
 
 signoff-top: final-top
-	$(SIGNOFF) run signoff/ctt_top.toml --out build/signoff/ctt_top
+	$(SIGNOFF) run signoff/ctt_top.toml $(SIGNOFF_FLAGS) --out build/signoff/ctt_top
+
+# The README's picture of the routed top, drawn by OpenROAD's viewer
+picture: final-top
+	env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=build/ctt_top/final/ctt_top.def \
+	    PICTURE_PNG=doc/images/ctt_top_routed.png PICTURE_WIDTH=1200 \
+	    openroad -no_splash -exit scripts/layout_picture.tcl > build/picture.log 2>&1 \
+	    || (tail -5 build/picture.log; false)
 
 # ============================================================================
 # CI
