@@ -105,7 +105,7 @@ FINAL_NETLISTS := LANE_NETLIST=$(CURDIR)/build/ctt_lane/final/ctt_lane.v \
 
 signoff:
 	status=0; for step in $(SIGNOFF_STEPS); do \
-	    $(MAKE) --no-print-directory $$step $(FINAL_NETLISTS) || { echo "make signoff: $$step failed"; status=1; }; \
+	    $(MAKE) -k --no-print-directory $$step $(FINAL_NETLISTS) || { echo "make signoff: $$step failed"; status=1; }; \
 	done; exit $$status
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
