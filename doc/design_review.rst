@@ -5,9 +5,12 @@ Yaounde-CTT design review
 The plan was reviewed before design work by working concrete cases through it.
 Each finding below was shown with a failing case, and the plan was fixed before
 the specification was written. Lane testbench runs are marked "lane" and top
-testbench runs "top". The State column gives the state at commit f8b6784:
-"passes" where every test and run named in the row has run and passed there,
-"partly" where some of them have, and "planned" where none has run yet.
+testbench runs "top". The State column gives the state after the runs R14
+(lane) and R19 (both levels, ``make signoff``): "passes" where every test and
+run named in the row has run and passed, "partly" where some of them have,
+and "planned" where none has run yet. DR-3 and DR-7 are partly met because the
+flat clock targets and flat timing of R19 miss the core_clk skew by 6.5 ps and
+setup on two vertex inputs by 2.0 ps (README, open items).
 
 1 Findings on the plan
 ======================
@@ -32,7 +35,7 @@ The findings of the first review and their fixes are listed below.
 |       | R+28. One crossing could be fitted   |          |                                    |                                      |         |
 |       | with both halves.                    |          |                                    |                                      |         |
 +-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
-| DR-3  | A core_clk split of 380 ps at the    | high     | Budgets of 330 ps to the lane pins | ``scripts/clock_targets.tcl`` over   | planned |
+| DR-3  | A core_clk split of 380 ps at the    | high     | Budgets of 330 ps to the lane pins | ``scripts/clock_targets.tcl`` over   | partly  |
 |       | top and 200 ps in the lane left 20   |          | and 230 ps in the lane (560 ps,    | every core_clk register of top and   |         |
 |       | ps. The 5% late derate at SS gives   |          | 588 ps derated). Trunk and spine   | lanes, flat, SS derated and FF.      |         |
 |       | about 609 ps, a plain lane tree      |          | on M6 and M7 with a double-width,  | ``scripts/flat_timing.tcl``.         |         |
@@ -41,12 +44,12 @@ The findings of the first review and their fixes are listed below.
 |       | is about 417 um.                     |          | measured at SS with the derate,    |                                      |         |
 |       |                                      |          | and at FF.                         |                                      |         |
 +-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
-| DR-4  | At FF the registers driving the      | medium   | SRAM clock pins taken about 50 ps  | ``signoff timing``, hold at FF in    | planned |
-|       | SRAMs have 45 to 54 ps               |          | ahead of their driving registers,  | func mode. Hold-cell count recorded  |         |
-|       | clock-to-output, early-derated,      |          | inside the 100 ps skew budget.     | in runs/.                            |         |
-|       | against the macros' 55 ps derated    |          | Hold cells only where that is not  |                                      |         |
-|       | hold and 8 ps uncertainty. Up to     |          | enough, counted in the top's       |                                      |         |
-|       | about 1,760 SRAM inputs failed hold  |          | cells.                             |                                      |         |
+| DR-4  | At FF the registers driving the      | medium   | SRAM clock pins taken 10 ps ahead  | ``signoff timing``, hold at FF in    | passes  |
+|       | SRAMs have 45 to 54 ps               |          | of the mean register arrival, as   | func mode. Hold-cell count recorded  |         |
+|       | clock-to-output, early-derated,      |          | 35 ps cost setup at the outer      | in runs/.                            |         |
+|       | against the macros' 55 ps derated    |          | SRAMs (R11), inside the 100 ps     |                                      |         |
+|       | hold and 8 ps uncertainty. Up to     |          | skew budget. Hold cells make up    |                                      |         |
+|       | about 1,760 SRAM inputs failed hold  |          | the rest, counted in the top.      |                                      |         |
 |       | by 4 to 17 ps.                       |          |                                    |                                      |         |
 +-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
 | DR-5  | After a missing or bad frame the     | high     | The history shifts at every        | lane ``test=link_reset``,            | passes  |
@@ -67,7 +70,7 @@ The findings of the first review and their fixes are listed below.
 |       | count and a crossing could mix two   |          | access ends with PSLVERR and both  |                                      |         |
 |       | settings.                            |          | sides return to idle.              |                                      |         |
 +-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
-| DR-7  | The buffer storage read, 1,120       | medium   | Listed as a crossing with held     | ``signoff crossings`` and the        | planned |
+| DR-7  | The buffer storage read, 1,120       | medium   | Listed as a crossing with held     | ``signoff crossings`` and the        | partly  |
 |       | rx_clk registers through a 32-way    |          | data, bounded by set_max_delay     | constrained checks at the lane.      |         |
 |       | mux into core_clk, was missing from  |          | below the write pointer's          | ``scripts/flat_timing.tcl``.         |         |
 |       | the crossings. Left synchronous it   |          | synchronizer latency, with no hold |                                      |         |
@@ -80,11 +83,11 @@ The findings of the first review and their fixes are listed below.
 |       | SRAM.                                |          | slot at R+109 and before crossing  |                                      |         |
 |       |                                      |          | X+2 writes the same bank at R+111. |                                      |         |
 +-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
-| DR-9  | Lane scan ports on the outer edge,   | medium   | Lane scan ports on the inner edge, | ``scripts/check_floorplan.tcl`` for  | partly  |
+| DR-9  | Lane scan ports on the outer edge,   | medium   | Lane scan ports on the inner edge, | ``scripts/check_floorplan.tcl`` for  | passes  |
 |       | where the PHYs abut, could not be    |          | and every top scan port on the     | pin sides and chains. The scan shift |         |
 |       | reached at chip level.               |          | west edge.                         | simulation through every chain.      |         |
 +-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
-| DR-10 | With the rx_data capture registers   | medium   | The capture registers take an      | ``signoff timing``, hold at FF on    | planned |
+| DR-10 | With the rx_data capture registers   | medium   | The capture registers take an      | ``signoff timing``, hold at FF on    | passes  |
 |       | next to their pins, the data path    |          | early branch of the rx tree.       | the link ports. Hold cells per lane  |         |
 |       | was short, and the 50 ps minimum     |          |                                    | recorded in runs/.                   |         |
 |       | input delay against the rx insertion |          |                                    |                                      |         |
@@ -110,7 +113,7 @@ The findings of the first review and their fixes are listed below.
 |       | a few cycles above the least delay,  |          | only, found from the lap bit of    | ``test=overwrite``.                  |         |
 |       | which raised a false fill error.     |          | the popped entry.                  | ``model/murphi/buffer_pipeline.m``.  |         |
 +-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
-| DR-14 | Feeding the lane's IR analysis at    | low      | The lane's analysis is fed at the  | ``signoff ir`` at both levels with   | planned |
+| DR-14 | Feeding the lane's IR analysis at    | low      | The lane's analysis is fed at the  | ``signoff ir`` at both levels with   | passes  |
 |       | all its pins left the M6 segments    |          | points where the top's M7 straps   | the stated sources.                  |         |
 |       | between the top's M7 straps in       |          | cross its M6 pins.                 |                                      |         |
 |       | neither share.                       |          |                                    |                                      |         |
@@ -143,7 +146,7 @@ They are listed below with what the design does about each.
 |      | core side was still copying them.            | it sees the request, and no new request      |                          |         |
 |      |                                              | starts before the core side is idle again.   |                          |         |
 +------+----------------------------------------------+----------------------------------------------+--------------------------+---------+
-| 4    | A reset asserted asynchronously drove logic  | Each reset synchronizer is followed by two   | top ``test=resets``.     | partly  |
+| 4    | A reset asserted asynchronously drove logic  | Each reset synchronizer is followed by two   | top ``test=resets``.     | passes  |
 |      | that resets synchronously, so its assertion  | flops without reset, so the assertion also   | ``signoff timing``, now  |         |
 |      | reached that logic between clock edges and   | arrives on a clock edge.                     | that the reset launches  |         |
 |      | could not be timed.                          |                                              | from a clock edge.       |         |
@@ -174,4 +177,16 @@ plan's function and was held against the findings above.
 +-------------------------------+-----------------------------------------------------------------------+
 | SAMPLES set to 5              | The first synthesis gave 30,562 lane cells at 5, nearest the planned  |
 |                               | 30,000 (section 1.1 of the specification).                            |
++-------------------------------+-----------------------------------------------------------------------+
+| SRAM clock lead of 10 ps, not | With a 35 ps lead the calibration rows missed setup at the outer      |
+| about 50 ps                   | SRAMs by 110.8 ps after routing (R11). At 10 ps the top met setup     |
+|                               | (R13), and hold cells make up the SRAM inputs' hold (DR-4).           |
++-------------------------------+-----------------------------------------------------------------------+
+| Capture branch 40 ps ahead of | At the root the branch put the rx skew at 148 ps against 80 ps (R06). |
+| the rx registers, not at the  | 40 ps ahead it is 32 ps (R14), and the link inputs take about 8.7     |
+| tree root                     | hold cells a bit, more than the few that DR-10 aimed at.              |
++-------------------------------+-----------------------------------------------------------------------+
+| Top grid of M8 and M9 at 2 um | Fed at the bumps, the planned mesh dropped 8.9% (R15). The kit's      |
+| every 10 um, M5 every 1.35 um | widest M8 and M9 straps and a denser M5 brought the top to 1.8%       |
+|                               | (R18).                                                                |
 +-------------------------------+-----------------------------------------------------------------------+

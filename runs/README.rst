@@ -28,6 +28,18 @@ R07  ctt_top   route         29dab56, uncommitted flow changes  0         0     
 R07  ctt_top   sign-off      29dab56, uncommitted flow changes  0         0         +8.9       n/a              0    7,528.1     r07_top_route.rst
 R07  ctt_top   sign-off      29dab56, uncommitted flow changes  0         0         +9.9       n/a              0    7,565.2     r07_top_route.rst
 R08  ctt_lane  sign-off      cbaa5ca                            0         0         +9.7       0                0    5,798.9     r08_lane_signoff_pass.rst
+R09  ctt_lane  sign-off      5143b74, second checkout           0         0         +10.4      0                0    5,785.3     r09_lane_capture_branch.rst
+R10  ctt_top   route         5143b74                            -23.4     -96.5     +18.8      n/a              0    not kept    r10_top_sram_clocks.rst
+R11  ctt_top   route         5143b74, uncommitted flow changes  -110.8    -1,326.1  +15.6      n/a              0    not kept    r10_top_sram_clocks.rst
+R12  ctt_top   route         9495c2f, uncommitted flow changes  -52.8     -885.1    +18.5      n/a              0    not kept    r10_top_sram_clocks.rst
+R13  ctt_top   route         46243d4                            0         0         +18.4      n/a              0    not kept    r10_top_sram_clocks.rst
+R14  ctt_lane  sign-off      0cf3b8f                            0         0         +10.4      0                0    5,785.3     r09_lane_capture_branch.rst
+R15  ctt_top   sign-off      39a1456                            0         0         +16.1      n/a              0    8,179.6     r10_top_sram_clocks.rst
+R16  ctt_top   route         39a1456, uncommitted grid          0         0         see note   n/a              0    not kept    r16_top_grid.rst
+R17  ctt_top   route         39a1456, uncommitted grid          0         0         +20.3      n/a              0    not kept    r16_top_grid.rst
+R18  ctt_top   route         06d126d, second checkout           0         0         +18.8      n/a              0    not kept    r16_top_grid.rst
+R19  ctt_lane  sign-off      54e582a                            0         0         +10.4      0                0    5,785.3     r19_signoff.rst
+R19  ctt_top   sign-off      54e582a                            0         0         +17.7      n/a              0    8,038.2     r19_signoff.rst
 ===  ========  ============  =================================  ========  ========  =========  ===============  ===  ==========  ==========================
 
 R01 compared three values of SAMPLES at synthesis, whose own estimate of the
@@ -36,3 +48,10 @@ of SAMPLES 5.
 
 The flow changes that R04 to R07 ran with were committed afterwards, as
 commits b774b97 and 18aac82, without further change.
+
+R10 to R13 and R16 to R18 are read from the flow's own final report with
+extracted parasitics, and their DRC is the router's count. R16 to R18 changed
+only the top's grid and ran in a second checkout with the sign-off command's
+grid, power and IR checks alone. R16's hold figure was not kept. R14 is the
+lane of R09, rebuilt in the project's own build at the same stage figures,
+with its whole sign-off run fed at the top's M7 crossings.

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 R09 and R14 Lane capture branch and rx skew
-==========================================
+===========================================
 
 The own clock-target script measured the rx_clk skew of the R06 lane, whose
 rx tree R08 builds the same way, at 148.0 ps at SS and 86.8 ps at FF against

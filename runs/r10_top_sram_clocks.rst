@@ -1,6 +1,6 @@
-=======================================================
+=========================================================
 R10 to R13 and R15 Top on the new lane views, SRAM clocks
-=======================================================
+=========================================================
 
 R10 took the top from synthesis to GDS on the lane views of R09. The routed
 top missed setup at SS by 23.4 ps on 9 endpoints, and the SRAM clock pins
