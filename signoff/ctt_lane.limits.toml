@@ -28,3 +28,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline at RTL freeze: the lane at 58% utilization of its cell area
+[[goal]]
+figure = "die_area_um2"
+max = 10000.0

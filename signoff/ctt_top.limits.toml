@@ -70,3 +70,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_crossing_cycles"
 max = 28.0
+
+# Outline at RTL freeze: eight lanes at 58% utilization, channels, keep-out and the centre band
+[[goal]]
+figure = "die_area_um2"
+max = 164000.0
