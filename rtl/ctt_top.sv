@@ -479,7 +479,7 @@ module ctt_top (
     logic [7:0]    cal_ce;
     logic [7:0]    cal_we;
     logic [47:0]   cal_addr;
-    logic [255:0]  cal_wd;
+    logic [1023:0] cal_wd;
     logic [2047:0] cal_rd;
 
     top_calfeed u_calfeed (
@@ -511,7 +511,7 @@ module ctt_top (
         .ce   (cal_ce[0]),
         .we   (cal_we[0]),
         .addr (cal_addr[5:0]),
-        .wd   (cal_wd),
+        .wd   (cal_wd[255:0]),
         .rd   (cal_rd[255:0])
     );
 
@@ -520,7 +520,7 @@ module ctt_top (
         .ce   (cal_ce[1]),
         .we   (cal_we[1]),
         .addr (cal_addr[11:6]),
-        .wd   (cal_wd),
+        .wd   (cal_wd[511:256]),
         .rd   (cal_rd[511:256])
     );
 
@@ -529,7 +529,7 @@ module ctt_top (
         .ce   (cal_ce[2]),
         .we   (cal_we[2]),
         .addr (cal_addr[17:12]),
-        .wd   (cal_wd),
+        .wd   (cal_wd[767:512]),
         .rd   (cal_rd[767:512])
     );
 
@@ -538,7 +538,7 @@ module ctt_top (
         .ce   (cal_ce[3]),
         .we   (cal_we[3]),
         .addr (cal_addr[23:18]),
-        .wd   (cal_wd),
+        .wd   (cal_wd[1023:768]),
         .rd   (cal_rd[1023:768])
     );
 
@@ -547,7 +547,7 @@ module ctt_top (
         .ce   (cal_ce[4]),
         .we   (cal_we[4]),
         .addr (cal_addr[29:24]),
-        .wd   (cal_wd),
+        .wd   (cal_wd[255:0]),
         .rd   (cal_rd[1279:1024])
     );
 
@@ -556,7 +556,7 @@ module ctt_top (
         .ce   (cal_ce[5]),
         .we   (cal_we[5]),
         .addr (cal_addr[35:30]),
-        .wd   (cal_wd),
+        .wd   (cal_wd[511:256]),
         .rd   (cal_rd[1535:1280])
     );
 
@@ -565,7 +565,7 @@ module ctt_top (
         .ce   (cal_ce[6]),
         .we   (cal_we[6]),
         .addr (cal_addr[41:36]),
-        .wd   (cal_wd),
+        .wd   (cal_wd[767:512]),
         .rd   (cal_rd[1791:1536])
     );
 
@@ -574,7 +574,7 @@ module ctt_top (
         .ce   (cal_ce[7]),
         .we   (cal_we[7]),
         .addr (cal_addr[47:42]),
-        .wd   (cal_wd),
+        .wd   (cal_wd[1023:768]),
         .rd   (cal_rd[2047:1792])
     );
 

@@ -26,7 +26,7 @@ module top_calfeed #(
     output logic [7:0]            sram_ce,
     output logic [7:0]            sram_we,
     output logic [47:0]           sram_addr,
-    output logic [255:0]          sram_wd,
+    output logic [1023:0]         sram_wd,
     input  logic [2047:0]         sram_rd,
 
     // Lane calibration ports
@@ -104,7 +104,7 @@ module top_calfeed #(
     // ------------------------------------------------------------------------
     // Window requests
     // ------------------------------------------------------------------------
-    logic [ROW_W-1:0] staging;
+    logic [ROW_W-1:0] staging [4];
     logic             pending;
     logic             pending_write;
     logic [2:0]       pending_lane;
@@ -144,14 +144,18 @@ module top_calfeed #(
         end
     end
 
-    // Staging row, shared by all lanes
+    // Staging rows, one for each column of two SRAMs (lanes k and k + 4).
+    // The copies are loaded alike and hold the same row, so that each drives
+    // only the two SRAMs beside it instead of one row crossing the die.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            staging <= '0;
-        end else if (cal_req && cal_write) begin
-            for (int w = 0; w < WORDS; w++) begin
-                if (cal_word == 3'(w)) begin
-                    staging[32*w +: 32] <= cal_wdata;
+        for (int c = 0; c < 4; c++) begin
+            if (!rst_n) begin
+                staging[c] <= '0;
+            end else if (cal_req && cal_write) begin
+                for (int w = 0; w < WORDS; w++) begin
+                    if (cal_word == 3'(w)) begin
+                        staging[c][32*w +: 32] <= cal_wdata;
+                    end
                 end
             end
         end
@@ -182,7 +186,11 @@ module top_calfeed #(
         end
     end
 
-    assign sram_wd = {{(256 - ROW_W){1'b0}}, staging};
+    always_comb begin
+        for (int c = 0; c < 4; c++) begin
+            sram_wd[256*c +: 256] = {{(256 - ROW_W){1'b0}}, staging[c]};
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Tag pipeline
