@@ -832,14 +832,29 @@ skew over every core_clk register      100
 =====================================  ===========
 
 The top's own registers are delayed to the lanes' internal latency, read from
-the lane timing views, so the skew holds over the flat block. Each SRAM clock
-pin has a buffer of its own, fed from the tree net whose arrival, with the
-buffer and the wire to the pin, comes closest to 10 ps ahead of the mean
-register arrival. The lead helps the SRAM inputs' hold, because the macros'
-derated hold of 55 ps exceeds a register's clock-to-output at FF, and hold
-cells make up the rest. It is kept small because the calibration rows reach
-the outer SRAMs over 300 um of wire, and with a 35 ps lead those writes
-missed setup by 110 ps after routing.
+the lane timing views, so the skew holds over the flat block. Each SRAM clock pin takes a branch of
+its own, a tap buffer beside a tree net's driver and a buffer at the pin,
+from the tree net whose arrival at the pin comes closest to 30 ps ahead of
+the mean register arrival. The tree step reads that arrival with the branch
+in place and the 5% derate, and clock wires are estimated at M5's resistance,
+which the extracted layouts follow. The lead is set by two bounds.
+
+* Hold. The macros' inputs need 50 ps of hold at every corner, derated to
+  about 55 ps, against a register's clock-to-output of about 38 ps at FF and
+  the 8 ps hold uncertainty. Without a lead every SRAM input needs about
+  25 ps of hold cells at FF, and at FF the lead shrinks to about 0.6 of its
+  SS value with the rest of the tree.
+* Skew. The registers of the flat block span about 70 ps at SS, lanes
+  included, and the SRAM pins scatter about 10 ps around their aim. A lead
+  of L keeps the skew near 45 + L ps, so the 100 ps limit allows about 45 ps
+  with margin.
+
+At 30 ps the lead covers about 18 ps of the hold at FF and leaves the rest
+to about one hold cell an input, and the skew stays near 75 ps. The earlier
+SRAM clock takes the lead off the setup of the SRAM inputs. The calibration
+write data therefore comes from one staging row for each column of two
+SRAMs, beside them, instead of one row that reached the outer SRAMs over
+300 um of wire and missed setup by 110 ps with a 35 ps lead.
 
 Each rx clock has a compact tree in its lane's outer part, with insertion of
 350 ps or less from the lane pin and skew of 80 ps or less. The rx_data capture

@@ -29,6 +29,7 @@ export RX_CAPTURE_BUFFER_PS    = 20
 # timing than alone, so the margin keeps that in hand.
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN  = 12
+export HOLD_AFTER_GLOBAL_ROUTE = 1
 
 # ============================================================================
 # Routing

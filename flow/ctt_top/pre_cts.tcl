@@ -7,6 +7,12 @@
 # deleted behind it.
 set block [ord::get_db_block]
 
+# Clock wires route on M4 to M7, and their extracted resistance is close to
+# M5's (19 ohm/um) rather than the platform's estimate of 51 ohm/um. With the
+# platform's value the tree step read the top's registers 27 ps later and a
+# long SRAM branch far earlier than the extracted layout of run R19 did.
+set_wire_rc -clock -layer M5
+
 # Output pin of the gate in a mux module that drives the most pins
 proc mux_output {module} {
     set best ""

@@ -26,15 +26,19 @@ export SRAM_MASTERS           = $(SRAMS)
 export CLOCK_PORT_BUFFER      = BUFx4f_ASAP7_75t_L
 export SHIFT_DELAY_CELL       = BUFx2_ASAP7_75t_R
 export SHIFT_BALANCE_PS       = 20
-export SRAM_CLOCK_LEAD_PS        = 10
+export SRAM_CLOCK_LEAD_PS        = 30
 export SRAM_CLOCK_BUFFER         = BUFx4f_ASAP7_75t_L
 export SRAM_CLOCK_BUFFER_PS      = 18
 export SRAM_CLOCK_WIRE_PS_PER_UM = 0.1
 export SRAM_CLOCK_REACH_UM       = 200
+export SRAM_CLOCK_ROUNDS         = 12
+export SRAM_CLOCK_TOLERANCE_PS   = 5
+export SRAM_CLOCK_DELAY_PS       = 25
 
 # Slack margins in ps
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN  = 10
+export HOLD_AFTER_GLOBAL_ROUTE = 1
 
 # ============================================================================
 # Routing and GDS
