@@ -204,8 +204,11 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(call stamp,cts-lane)
 	$(call tree_constraints_stub,ctt_lane,4_cts.sdc)
 	$(call report_corners,ctt_lane,4_cts)
 
-$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb
-	$(call orfs_stage_make,ctt_lane) do-5_1_grt
+$(eval $(call content_stamp,grt-lane,$(PROJECT_DIR)/tools/hooks/hold_missed_only.tcl))
+
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(call stamp,grt-lane)
+	$(call orfs_stage_make,ctt_lane) PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/tools/hooks/hold_missed_only.tcl \
+	    do-5_1_grt
 	$(call tree_constraints_stub,ctt_lane,5_1_grt.sdc)
 	$(call report_corners,ctt_lane,5_1_grt)
 
@@ -280,7 +283,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call stamp,cts-top)
 	$(call tree_constraints_stub,ctt_top,4_cts.sdc)
 	$(call report_corners,ctt_top,4_cts)
 
-$(eval $(call content_stamp,grt-top,$(PROJECT_DIR)/tools/hooks/ctt_top_pre_global_route.tcl))
+$(eval $(call content_stamp,grt-top,$(addprefix $(PROJECT_DIR)/tools/hooks/, \
+                                     ctt_top_pre_global_route.tcl hold_missed_only.tcl)))
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call stamp,grt-top)
 	$(call orfs_stage_make,ctt_top) PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/tools/hooks/ctt_top_pre_global_route.tcl \

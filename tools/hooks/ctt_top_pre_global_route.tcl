@@ -28,3 +28,6 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 set_net_routing -layers M6-M7 [get_nets $scan_nets]
 puts "Scan input nets on M6 and M7: [llength $scan_nets]"
+
+
+source [file dirname [info script]]/hold_missed_only.tcl
