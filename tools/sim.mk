@@ -151,3 +151,158 @@ xcheck-top-bad:
 	then echo "unknown check passed an unknown input"; false; \
 	else grep -q "XCHECK unknown" $(SIM_DIR)/xcheck_top_bad/run.log \
 	    && echo "unknown check failed the unknown input as it must"; fi
+
+# ============================================================================
+# Top testbench runs with the simulator
+# ============================================================================
+TOP_BENCH      := $(PROJECT_DIR)/tb/ctt_top_tb.sv
+CORE_PERIOD_NS  = $(shell python3 -c "import json; print(json.load(open('$(PROJECT_DIR)/design.json'))['clocks'][0]['period_ns'])")
+SAMPLES         = $(shell sed -n 's/.*int SAMPLES *= *\([0-9]*\);.*/\1/p' $(PROJECT_DIR)/rtl/ctt_pkg.sv)
+RTL_FILES       = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; \
+                  print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+
+# The final netlists run in four states from unknown, with the kit's cell
+# models and renamed copies for the L cells. The lanes are read from the
+# lane's own netlist, and every macro pin and register keeps its name.
+GATE_LANE_NETLIST ?= $(LANE_FINAL)/ctt_lane.v
+GATE_TOP_NETLIST  ?= $(TOP_FINAL)/ctt_top.v
+CELL_SEQ_L        := $(SIM_DIR)/cells/seq_L.v
+GATE_FILES         = $(PROJECT_DIR)/rtl/ctt_pkg.sv $(CELL_MODELS_R) $(CELL_MODELS_L) $(CELL_SEQ_KIT) \
+                     $(CELL_SEQ_L) $(CELL_EMPTY) $(GATE_LANE_NETLIST) $(GATE_TOP_NETLIST)
+
+$(CELL_SEQ_L): $(CELL_SEQ_KIT) $(PROJECT_DIR)/tools/sim.mk
+	mkdir -p $(dir $@)
+	sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(CELL_SEQ_KIT) > $@
+	grep -q "module SDFHx1_ASAP7_75t_L" $@
+
+define gate_netlists_present
+	for netlist in $(GATE_LANE_NETLIST) $(GATE_TOP_NETLIST); do \
+	    test -f $$netlist || { echo "$$netlist is missing (make final-lane final-top)"; exit 1; }; \
+	done
+endef
+
+# $(1) folder, $(2) design files, $(3) more files
+define top_bench_files
+	rm -rf $(1) && mkdir -p $(1)
+	printf '%s\n' $(2) $(SRAM_MODELS) $(TOP_BENCH) $(3) > $(1)/files.f
+endef
+
+# Runs go two at a time, with one simulation thread each. The simulator
+# exits 0 after a BENCH FAIL line, so every log ends with the exit status
+# and is judged on both. Each line of the list gives a log name and the
+# plusargs of its run.
+# $(1) folder, $(2) simulator options, $(3) lines of "log plusargs"
+define top_bench_runs
+	printf '%s\n' $(3) | xargs -L 1 -P 2 sh -c 'log=$$0; cd $(PROJECT_DIR) && \
+	    $(SIMULATOR) sim -f $(1)/files.f --top ctt_top_tb --timescale 1ns/1fs --threads 1 \
+	    --build-threads 1 $(2) "$$@" +period_ns=$(CORE_PERIOD_NS) > $(1)/$$log.log 2>&1; \
+	    echo "EXIT $$?" >> $(1)/$$log.log; echo "$$log: $$(grep -m1 "^BENCH" $(1)/$$log.log)"'
+endef
+
+.PHONY: deskew-campaign deskew-campaign-final deskew-campaign-bad \
+        cal-latency cal-latency-rtl cal-latency-final cal-latency-bad
+
+# ============================================================================
+# Deskew campaign
+# ============================================================================
+# Every seed draws its own link offsets, 0 and 24 words always among them,
+# and its own rx clock phases. It runs at the low end, the middle and the
+# high end of the legal release delay that its arrival times give.
+DESKEW_DIR    := $(SIM_DIR)/deskew
+DESKEW_SEEDS  ?= $(shell seq 1 24)
+DESKEW_POINTS := low mid high
+DESKEW_TABLE  := $(PROJECT_DIR)/scripts/deskew_table.py
+
+# $(1) seed, $(2) release point
+deskew_point  = "seed$(1)_$(2) +test=deskew +seed=$(1) +release=$(2)"
+
+# $(1) seeds
+deskew_points = $(foreach seed,$(1),$(foreach point,$(DESKEW_POINTS),$(call deskew_point,$(seed),$(point))))
+
+# $(1) folder, $(2) seeds
+define deskew_table
+	python3 $(DESKEW_TABLE) --logs $(1) --seeds $(2) --points $(DESKEW_POINTS) --out $(1)/deskew
+endef
+
+deskew-campaign:
+	$(call top_bench_files,$(DESKEW_DIR),$(RTL_FILES) $(CELL_SEQ_KIT))
+	$(call top_bench_runs,$(DESKEW_DIR),,$(call deskew_points,$(DESKEW_SEEDS)))
+	$(call deskew_table,$(DESKEW_DIR),$(DESKEW_SEEDS))
+
+deskew-campaign-final: $(CELL_MODELS_L) $(CELL_SEQ_L)
+	$(gate_netlists_present)
+	$(call top_bench_files,$(DESKEW_DIR)_final,$(GATE_FILES))
+	$(call top_bench_runs,$(DESKEW_DIR)_final,-nospecify,$(call deskew_points,$(DESKEW_SEEDS)))
+	$(call deskew_table,$(DESKEW_DIR)_final,$(DESKEW_SEEDS))
+
+# Seeds 1 and 2, with seed 1's high run replaced by one whose release delay
+# lies above the legal range (kept going so the design's own errors show)
+# and seed 2's low run left out. The table must fail on both.
+DESKEW_BAD := $(SIM_DIR)/deskew_bad
+
+deskew-campaign-bad:
+	$(call top_bench_files,$(DESKEW_BAD),$(RTL_FILES) $(CELL_SEQ_KIT))
+	$(call top_bench_runs,$(DESKEW_BAD),,$(call deskew_point,1,low) $(call deskew_point,1,mid) \
+	    $(call deskew_point,2,mid) $(call deskew_point,2,high) \
+	    "seed1_high +test=deskew +seed=1 +release=above +keep_going")
+	test ! -e $(DESKEW_BAD)/seed2_low.log
+	if $(call deskew_table,$(DESKEW_BAD),1 2); then echo "deskew table passed bad runs"; false; fi
+	grep -q "outside the legal range" $(DESKEW_BAD)/seed1_high.log
+	grep -q "read 0018: expected 00000000" $(DESKEW_BAD)/seed1_high.log
+	grep -qE "^- seed 1 high: .*outside the legal range" $(DESKEW_BAD)/deskew.rst
+	grep -qE "^- seed 2 low: no log" $(DESKEW_BAD)/deskew.rst
+	@echo "deskew table failed the run above the legal range and the missing run as it must"
+
+# ============================================================================
+# Calibration latency
+# ============================================================================
+# The checker is bound into ctt_top and measures every row from its SRAM
+# read to the fit input register of its lane, in every top run.
+CAL_DIR    := $(SIM_DIR)/cal_latency
+CAL_CHECK  := $(PROJECT_DIR)/tb/cal_latency_check.sv
+CAL_PROBES := $(PROJECT_DIR)/scripts/cal_probes.py
+CAL_TESTS  := deskew_min deskew_max resets apb_traffic vertex seeds workload
+
+# $(1) folder
+define cal_verdict
+	grep -hE "^(cal latency|FIGURE|CAL LATENCY)" $(foreach test,$(CAL_TESTS),$(1)/$(test).log)
+	for test in $(CAL_TESTS); do \
+	    grep -q "^BENCH PASS" $(1)/$$test.log && grep -q "^CAL LATENCY PASS" $(1)/$$test.log \
+	        && grep -q "^EXIT 0" $(1)/$$test.log || { echo "$$test failed"; exit 1; }; \
+	done
+endef
+
+cal-latency: cal-latency-rtl cal-latency-final
+
+cal-latency-rtl:
+	$(call top_bench_files,$(CAL_DIR)/rtl,$(RTL_FILES) $(CELL_SEQ_KIT),$(CAL_CHECK))
+	$(call top_bench_runs,$(CAL_DIR)/rtl,,$(foreach test,$(CAL_TESTS),"$(test) +test=$(test)"))
+	$(call cal_verdict,$(CAL_DIR)/rtl)
+
+cal-latency-final: $(CELL_MODELS_L) $(CELL_SEQ_L)
+	$(gate_netlists_present)
+	$(call top_bench_files,$(CAL_DIR)/final,$(GATE_FILES),$(CAL_CHECK))
+	python3 $(CAL_PROBES) --top $(GATE_TOP_NETLIST) --lane $(GATE_LANE_NETLIST) --samples $(SAMPLES) \
+	    --out $(CAL_DIR)/final/cal_latency_probes.svh
+	$(call top_bench_runs,$(CAL_DIR)/final,-nospecify +define+CTT_NETLIST +incdir+$(CAL_DIR)/final, \
+	    $(foreach test,$(CAL_TESTS),"$(test) +test=$(test)"))
+	$(call cal_verdict,$(CAL_DIR)/final)
+
+# A limit of 2 cycles on the RTL must fail at the measured 3, and the probe
+# script must refuse a lane netlist in which one bit of the fit's input row
+# has lost its register name.
+CAL_BAD      := $(CAL_DIR)/bad
+CAL_BAD_FLOP := u_fit.pedestal_q\[3\]\$$_DFF_P_
+
+cal-latency-bad:
+	$(call top_bench_files,$(CAL_BAD),$(RTL_FILES) $(CELL_SEQ_KIT),$(CAL_CHECK))
+	$(call top_bench_runs,$(CAL_BAD),,"limit +test=deskew_min +cal_limit=2")
+	grep -E "^(cal latency|FIGURE|CAL LATENCY)" $(CAL_BAD)/limit.log
+	grep -q "^CAL LATENCY FAIL" $(CAL_BAD)/limit.log && ! grep -q "^EXIT 0" $(CAL_BAD)/limit.log \
+	    && grep -q "^FIGURE cal_latency_cycles 3" $(CAL_BAD)/limit.log
+	$(gate_netlists_present)
+	sed 's/\\$(CAL_BAD_FLOP)/\\u_fit.pedestal_q_lost/' $(GATE_LANE_NETLIST) > $(CAL_BAD)/ctt_lane_bad.v
+	grep -q 'u_fit.pedestal_q_lost' $(CAL_BAD)/ctt_lane_bad.v
+	! python3 $(CAL_PROBES) --top $(GATE_TOP_NETLIST) --lane $(CAL_BAD)/ctt_lane_bad.v \
+	    --samples $(SAMPLES) --out $(CAL_BAD)/probes.svh
+	@echo "calibration latency check failed the tight limit and the renamed flop as it must"
