@@ -150,6 +150,7 @@
     "plusargs": [
       "+test=deskew_min",
       "+test=deskew_max",
+      "+test=deskew +seed=2 +release=mid",
       "+test=resets",
       "+test=apb_traffic",
       "+test=vertex",

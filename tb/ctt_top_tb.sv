@@ -45,6 +45,8 @@ module ctt_top_tb;
     localparam int DELAY_MAX     = 2;
     localparam int DELAY_MID     = 5;
     localparam int DELAY_MID_UP  = 6;
+    localparam int DELAY_ABOVE   = 7;
+    localparam int DELAY_FORCED  = 8;
 
     localparam logic [15:0] REG_ID             = 16'h0000;
     localparam logic [15:0] REG_RELEASE_DELAY  = 16'h0008;
@@ -367,6 +369,8 @@ module ctt_top_tb;
     longint      spacing_min = 0;
     longint      spacing_max = 0;
     longint      crossings_checked = 0;
+    longint      latency_min = 1 << 30;
+    longint      latency_max = -1;
 
     function automatic string words_text(int count, logic [255:0] words);
         string text;
@@ -543,6 +547,7 @@ module ctt_top_tb;
 
     always @(negedge core_clk) begin
         longint edge_now;
+        longint latency;
 
         edge_now = core_edges;
         if (running) begin
@@ -571,6 +576,14 @@ module ctt_top_tb;
                 last_frame = edge_now;
                 frame_edge = edge_now;
                 slot_index = 0;
+
+                // Latency from the release of the crossing due
+                if (segment >= 0 && segment_frames < segment_count[segment]) begin
+                    latency = edge_now - segment_zero - 28 * segment_frames
+                              - release_delay[delay_select];
+                    latency_min = (latency < latency_min) ? latency : latency_min;
+                    latency_max = (latency > latency_max) ? latency : latency_max;
+                end
             end
             else if (cand_frame !== 1'b0) begin
                 fail($sformatf("cand_frame is %b", cand_frame));
@@ -1063,13 +1076,19 @@ module ctt_top_tb;
     // ------------------------------------------------------------------------
     // Release delay from the arrival times of the eight links
     // ------------------------------------------------------------------------
+    longint legal_low;
+    longint legal_high;
+    longint forced_delay;
+
     function automatic longint choose_delay(int mode);
         longint low;
         longint high;
         longint value;
+        longint overwrite;
 
         low = 0;
         high = 1 << 30;
+        overwrite = 1 << 30;
         for (int k = 0; k < LANES; k++) begin
             value = (arrival_fs[k] + longint'(extra_words[k]) * rx_fs + core_fs - 1) / core_fs + 6;
             if (value > low) begin
@@ -1079,25 +1098,76 @@ module ctt_top_tb;
             if (value < high) begin
                 high = value;
             end
+            value = (arrival_fs[k] + core_fs * 227 / 4 + core_fs - 1) / core_fs;
+            if (value < overwrite) begin
+                overwrite = value;
+            end
         end
         if (low > high) begin
             $display("BENCH FAIL %s: no legal release delay, %0d to %0d", test_name, low, high);
             $finish;
         end
+        legal_low = low;
+        legal_high = high;
         case (mode)
             DELAY_MIN:    return low;
             DELAY_MAX:    return high;
             DELAY_MID:    return (low + high) / 2;
             DELAY_MID_UP: return ((low + high) / 2 + 3 > high) ? high : (low + high) / 2 + 3;
+
+            // The earliest lane's word 0 is overwritten before it is popped
+            DELAY_ABOVE:  return overwrite;
+            DELAY_FORCED: return forced_delay;
             default:      return low + longint'(next_random() % 32'(high - low + 1));
         endcase
     endfunction
+
+    // +release names a point of the legal range, or forces a value
+    function automatic int release_mode(string text);
+        case (text)
+            "low":   return DELAY_MIN;
+            "mid":   return DELAY_MID;
+            "high":  return DELAY_MAX;
+            "above": return DELAY_ABOVE;
+            default: begin
+                if ($sscanf(text, "%d", forced_delay) != 1) begin
+                    $display("BENCH FAIL %s: +release=%s is not low, mid, high, above or a number",
+                             test_name, text);
+                    $finish;
+                end
+                return DELAY_FORCED;
+            end
+        endcase
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Deskew campaign line
+    // ------------------------------------------------------------------------
+    task automatic report_deskew(input int offsets [LANES], input string release_text);
+        string text;
+
+        text = "";
+        for (int k = 0; k < LANES; k++) begin
+            text = {text, $sformatf(" %0d", offsets[k])};
+        end
+        $display("DESKEW seed %0d offsets%s release %s delay %0d legal %0d %0d latency %0d %0d",
+                 seed, text, (release_text == "") ? "low" : release_text, release_delay[0],
+                 legal_low, legal_high, latency_min, latency_max);
+        checks++;
+        if (latency_min != OUTPUT_LAG || latency_max != OUTPUT_LAG) begin
+            fail($sformatf("latency %0d to %0d cycles after the release, %0d expected", latency_min,
+                           latency_max, OUTPUT_LAG));
+        end
+    endtask
 
     // ------------------------------------------------------------------------
     // Test sequence
     // ------------------------------------------------------------------------
     initial begin
         string  prefix;
+        string  case_name;
+        string  release_text;
+        int     delay_modes [2];
         int     offsets [LANES];
         int     lane_low;
         int     lane_high;
@@ -1131,8 +1201,10 @@ module ctt_top_tb;
         end
         pclk_phase_fs = longint'(next_random() % 32'(pclk_fs));
 
-        // Case data
-        prefix = {"tests/cases/top_", test_name, "_"};
+        // Case data. The deskew campaign runs the deskew_min case at any
+        // seed and release delay.
+        case_name = (test_name == "deskew") ? "deskew_min" : test_name;
+        prefix = {"tests/cases/top_", case_name, "_"};
         $readmemh({prefix, "param.hex"}, param_mem);
         $readmemh({prefix, "stream.hex"}, stream_mem);
         $readmemh({prefix, "expect.hex"}, expect_mem);
@@ -1227,10 +1299,26 @@ module ctt_top_tb;
             arrival_fs[k] = LINK_BASE * core_fs + longint'(offsets[k]) * rx_fs
                             + longint'(next_random() % 32'(rx_fs));
         end
-        release_delay[0] = choose_delay(int'(param_mem[11]));
-        release_delay[1] = choose_delay(int'(param_mem[12]));
+        delay_modes[0] = int'(param_mem[11]);
+        delay_modes[1] = int'(param_mem[12]);
+        release_text = "";
+        if ($value$plusargs("release=%s", release_text)) begin
+            delay_modes[0] = release_mode(release_text);
+            delay_modes[1] = delay_modes[0];
+        end
+        release_delay[0] = choose_delay(delay_modes[0]);
+        release_delay[1] = choose_delay(delay_modes[1]);
         $display("offsets %p, release delays %0d and %0d", offsets, release_delay[0],
                  release_delay[1]);
+
+        // Legal range
+        for (int i = 0; i < 2; i++) begin
+            checks++;
+            if (release_delay[i] < legal_low || release_delay[i] > legal_high) begin
+                fail($sformatf("release delay %0d outside the legal range %0d to %0d",
+                               release_delay[i], legal_low, legal_high));
+            end
+        end
 
         for (int i = 0; i < setup_count; i++) begin
             run_event(setup_mem[i], 1'b1);
@@ -1264,6 +1352,9 @@ module ctt_top_tb;
         apb_idle_wait();
         end_segment();
 
+        if (test_name == "deskew") begin
+            report_deskew(offsets, release_text);
+        end
         if (figure != 0) begin
             $display("FIGURE crossing_cycles %0d", spacing_max);
             checks++;
