@@ -178,9 +178,10 @@ plan's function and was held against the findings above.
 | SAMPLES set to 5              | The first synthesis gave 30,562 lane cells at 5, nearest the planned  |
 |                               | 30,000 (section 1.1 of the specification).                            |
 +-------------------------------+-----------------------------------------------------------------------+
-| SRAM clock lead of 10 ps, not | With a 35 ps lead the calibration rows missed setup at the outer      |
-| about 50 ps                   | SRAMs by 110.8 ps after routing (R11). At 10 ps the top met setup     |
-|                               | (R13), and hold cells make up the SRAM inputs' hold (DR-4).           |
+| SRAM clock lead of 30 ps, not | The lead is bounded by the 100 ps skew over the flat block, derived   |
+| about 50 ps, and one staging  | in the specification, section 12. With a 35 ps lead the single        |
+| row for each column of two    | staging row missed setup at the outer SRAMs by 110.8 ps (R11), so     |
+| calibration SRAMs             | each column of two SRAMs has its own copy of the row (R20).           |
 +-------------------------------+-----------------------------------------------------------------------+
 | Capture branch 40 ps ahead of | At the root the branch put the rx skew at 148 ps against 80 ps (R06). |
 | the rx registers, not at the  | 40 ps ahead it is 32 ps (R14), and the link inputs take about 8.7     |
@@ -190,3 +191,70 @@ plan's function and was held against the findings above.
 | every 10 um, M5 every 1.35 um | widest M8 and M9 straps and a denser M5 brought the top to 1.8%       |
 |                               | (R18).                                                                |
 +-------------------------------+-----------------------------------------------------------------------+
+
+4 Review of the buffer's pointer crossing
+=========================================
+
+The block crosses only the write pointer of each lane (eight Gray buses),
+where the requirements' list of risks counts sixteen. This change was
+reviewed like the plan: a review that had no part in the buffer's design
+took the requirements and the specification's sections on the buffer, the
+release, resets and crossings, and stepped the cases below cycle by cycle
+with the specification's rules and figures. It did not read the RTL or the
+testbenches.
+
+===================================  ============================================  ========
+Case                                 Outcome                                       Fault
+===================================  ============================================  ========
+Overwrite, D - T from 54 to 60       Correct up to 56.75. From 56.75 to 57.45 a    DR-16
+                                     word can be replaced up to 0.69 cycles
+                                     before its capture, and a bitwise mix with
+                                     an old lap bit passes as good data.
+Underflow, D - T from 3 to 7         The lane stays out of alignment, word 0 is    none
+                                     always the first word to be late.
+Link reset in traffic                The core side is out of alignment before      none
+                                     the pointer's jump to 0 can be seen.
+Core reset in traffic                Both pointers restart from an empty buffer.   none
+Core reset ending just after         Frames 0 and 1 wait at the head until the     DR-17
+vtx_bc0                              writer laps them, which sets every locked
+                                     lane's fill error with a legal D.
+Deskew at 0 and 24 words             At least 47 and 5 legal values, one release   none
+                                     for all lanes.
+Both ends of the legal range         Head slack at least 0 cycles at the low end,  none
+                                     replacement at least 1.75 cycles after
+                                     capture at the high end.
+===================================  ============================================  ========
+
+The findings are listed below.
+
++-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
+| ID    | Failing case                         | Severity | Fix                                | Covered by                           | State   |
++=======+======================================+==========+====================================+======================================+=========+
+| DR-16 | T = 19.9 and RELEASE_DELAY = 77,     | medium   | None yet. A read-pointer crossing  | Not covered: a zero-delay RTL run    | open    |
+|       | three values above the legal top of  |          | would close the band, but its      | cannot mix old and new bits. The     |         |
+|       | 74, with storage read delays of 500  |          | full flag, late by the pointer's   | lane's ``test=overwrite`` covers the |         |
+|       | ps on the lap bit and 200 ps on the  |          | synchronizer, fires from D - T of  | fill error above the band.           |         |
+|       | data bits, inside the 600 ps bound.  |          | about 52, inside the legal range,  |                                      |         |
+|       | Words 0, 4, 8 and 12 are captured    |          | and narrows the range at 24 words  |                                      |         |
+|       | half new with the old lap bit, and   |          | of skew from 5 values to 3, so it  |                                      |         |
+|       | six crystals a crossing are fitted   |          | was not added. The fix proposed is |                                      |         |
+|       | from wrong samples with no fill      |          | a check at the release that takes  |                                      |         |
+|       | error. Reached with D above the      |          | the lane out of alignment with a   |                                      |         |
+|       | range, the reset value 64 with T     |          | fill error when the synchronized   |                                      |         |
+|       | from 6.56 to 7.27, or a link         |          | write pointer shows the buffer     |                                      |         |
+|       | drifting early.                      |          | full, using the existing bus.      |                                      |         |
++-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
+| DR-17 | A core reset ends just after a       | low      | None yet. Proposed: hold no frame  | Not covered.                         | open    |
+|       | vtx_bc0, which is ignored. Frames 0  |          | at the head, or raise no fill      |                                      |         |
+|       | and 1 wait at the head, are lapped   |          | error for it, while the crossing   |                                      |         |
+|       | and set ERRORS.fill_error of every   |          | counter is not aligned.            |                                      |         |
+|       | locked lane although D is legal.     |          |                                    |                                      |         |
++-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
+
+Neither finding is fixed by a read-pointer crossing without a failing case
+of its own inside the legal range, so the block keeps eight Gray buses, one
+for each lane's write pointer, and the clock targets judge that count. The
+review did not model the difference between the rx and core clock
+insertions at the crossing, which moves the edges of the DR-16 band by up
+to about 0.2 cycles, and it did not step aln_flush, a RELEASE_DELAY change,
+CONTROL.resync, both resets together or a loss of lock in traffic.

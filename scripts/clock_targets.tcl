@@ -320,14 +320,17 @@ dict for {key bits} $buses {
              $spread $spread_limit $data_spread $capture_spread]
 }
 
-# Each lane carries a Gray pointer into each of its two clocks
+# Each lane carries its write pointer into core_clk and no Gray bus into its
+# rx clock: the write side never stalls, so the read pointer is not crossed
+# (specification, section 4.1, and the review of the buffer, finding DR-16)
+set expected_buses {core 1 rx 0}
 foreach lane $lanes {
     set found [expr {[dict exists $directions $lane] ? [dict get $directions $lane] : {}}]
     set name [expr {$lane eq "" ? $::env(TIMING_TOP) : $lane}]
-    foreach side {core rx} {
+    dict for {side expected} $expected_buses {
         set count [llength [lsearch -all -exact $found $side]]
-        ::timing::result [expr {$count == 1}] "Gray buses $name into $side" \
-            "$count found, one expected"
+        ::timing::result [expr {$count == $expected}] "Gray buses $name into $side" \
+            "$count found, $expected expected"
     }
 }
 
