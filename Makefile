@@ -18,7 +18,7 @@ comma     := ,
 
 .PHONY: help test model model-test cases bench coverage mutants \
         ci-mutants ci-flow ci-early ci-floorplan ci-sim \
-        feeds handoff signoff signoff-lane signoff-top picture
+        feeds handoff handoff-figures signoff signoff-lane signoff-top picture
 
 help:
 	@echo "make test        the checks that CI runs (see README)"
@@ -88,16 +88,40 @@ define handoff_level
 	    $(HANDOFF_DIR)/$(1)/
 endef
 
+# RUN names the run that the views come from, as runs/README.rst lists it
+RUN ?=
+HANDOFF_VIEWS  := .gds .v .lef _SS.lib _TT.lib _FF.lib .spef .func.sdc .shift.sdc .crossings.sdc
+HANDOFF_EXPECT := $(foreach level,$(LEVELS),$(addprefix $(level)/$(level),$(HANDOFF_VIEWS)) \
+                      $(addprefix $(level)/,ocv.sdc ports.sdc scan_func.sdc)) \
+                  ctt_top/ctt_top.resets.sdc ctt_top/ctt_top.flat.sdc ctt_top/macros.sdc
+
 handoff: views-lane views-top
+	rm -rf $(HANDOFF_DIR)
 	$(call handoff_level,ctt_lane)
 	$(call handoff_level,ctt_top)
 	cp constraints/macros.sdc $(HANDOFF_DIR)/ctt_top/
+	$(PYTHON) scripts/handoff_manifest.py --run "$(RUN)" $(addprefix --expect ,$(HANDOFF_EXPECT)) $(HANDOFF_DIR)
+
+# The measured figures of a sign-off run join the hand-off views
+HANDOFF_FIGURES := build/timing/clock_targets/ctt_top_SS.log build/timing/clock_targets/ctt_top_FF.log \
+                   build/sim/deskew/deskew.rst build/sim/deskew_final/deskew.rst \
+                   build/timing/hold/ctt_top_$(shell echo '$(RUN)' | tr A-Z a-z).rst \
+                   build/timing/hold/ctt_lane_$(shell echo '$(RUN)' | tr A-Z a-z).rst
+
+handoff-figures: handoff
+	mkdir -p $(HANDOFF_DIR)/figures
+	cp $(HANDOFF_FIGURES) $(HANDOFF_DIR)/figures/
+	for run in rtl final; do \
+	    grep -h "FIGURE cal_latency_cycles" build/sim/cal_latency/$$run/*.log > $(HANDOFF_DIR)/figures/cal_latency_$$run.txt || exit 1; \
+	done
+	$(PYTHON) scripts/handoff_manifest.py --run "$(RUN)" $(addprefix --expect ,$(HANDOFF_EXPECT)) $(HANDOFF_DIR)
 
 # Every level from its committed sources to GDS, then the sign-off command
 # level by level, lane first, and the project's own scripts. Each step runs
 # even after a failure, and the target fails if any step did.
-SIGNOFF_STEPS := handoff feeds signoff-lane signoff-top scan-lane scan-top xcheck-top \
-                 timing-lane timing-top
+SIGNOFF_STEPS := feeds signoff-lane signoff-top scan-lane scan-top xcheck-top \
+                 timing-lane timing-top hold-cells-lane hold-cells-top deskew-campaign \
+                 deskew-campaign-final cal-latency handoff-figures
 
 # The scan shift runs on the final netlists here, and on the placed ones in CI
 FINAL_NETLISTS := LANE_NETLIST=$(CURDIR)/build/ctt_lane/final/ctt_lane.v \
@@ -143,4 +167,5 @@ ci-early: place-lane place-top
 
 ci-floorplan: check-floorplan-lane check-floorplan-top check-floorplan-bad
 
-ci-sim: scan-lane scan-lane-bad xcheck-top xcheck-top-bad
+ci-sim: scan-lane scan-lane-bad xcheck-top xcheck-top-bad deskew-campaign deskew-campaign-bad \
+        cal-latency-rtl

@@ -12,7 +12,7 @@ TIMING_CORNERS  := SS FF
 TIMING_MODES    := func shift
 TIMING_LANES    := 0 1 2 3 4 5 6 7
 
-.PHONY: timing-lane timing-top timing-bad \
+.PHONY: timing-lane timing-top timing-bad hold-cells-lane hold-cells-top hold-cells-bad \
         clock-targets-lane clock-targets-top clock-targets-bad \
         flat-timing-lane flat-timing-top flat-timing-bad \
         cell-mix-lane cell-mix-top cell-mix-bad
@@ -157,6 +157,51 @@ cell-mix-bad: $(TIMING_OUT)/bad/ctt_lane_slvt.def
 # ============================================================================
 # Groups
 # ============================================================================
+# ============================================================================
+# Hold cells
+# ============================================================================
+# Each level's hold cells sorted by the paths they pad, with their delays at
+# FF. The top's hold cells are its own, so the top is read with the lanes as
+# timing views. HOLD_RUN names the run that built the layouts.
+HOLD_RUN       ?= $(RUN)
+HOLD_OUT       ?= $(TIMING_OUT)/hold
+HOLD_LANE_VIEW ?= $(TIMING_BUILD)/ctt_lane/views/ctt_lane_FF.lib
+hold_tag        = $(shell echo '$(HOLD_RUN)' | tr A-Z a-z)
+
+hold_lane_libs := $(call timing_libs,FF)
+hold_top_libs  := $(call timing_libs,FF) $(timing_macro_libs) $(HOLD_LANE_VIEW)
+hold_top_session = TIMING_CORNER=FF TIMING_TOP=ctt_top TIMING_LIBS="$(hold_top_libs)" \
+                   TIMING_NETLISTS="$(TIMING_TOP_NETLIST)" TIMING_SPEF="$(call timing_spef,ctt_top,FF)"
+
+# $(1) level, $(2) netlist, $(3) DEF, $(4) libraries
+hold_cells_run = (cd $(TIMING_ROOT) && $(TIMING_PYTHON) scripts/hold_cells.py --level $(1) --netlist $(2) \
+                  --def $(3) --liberty $(4) --delays $(HOLD_OUT)/$(1)_FF.delays --run $(HOLD_RUN) \
+                  --out $(HOLD_OUT)/$(1)_$(hold_tag).rst > $(HOLD_OUT)/$(1)_$(hold_tag).log; \
+                  status=$$?; grep -E "^(PASS|FAIL)" $(HOLD_OUT)/$(1)_$(hold_tag).log; exit $$status)
+
+.PHONY: hold-cells-lane hold-cells-top hold-cells-bad
+
+hold-cells-lane: $(TIMING_LIBRARY_COPIES)
+	@test -n "$(HOLD_RUN)" || { echo "HOLD_RUN must name the run that built the layouts"; exit 1; }
+	$(call timing_run,$(call lane_session,FF) HOLD_DELAYS=$(HOLD_OUT)/ctt_lane_FF.delays, \
+	    constraints/ctt_lane.func.sdc,hold_cells.tcl,$(HOLD_OUT)/ctt_lane_FF.log)
+	$(call hold_cells_run,ctt_lane,$(TIMING_LANE_NETLIST),$(LANE_DEF),$(hold_lane_libs))
+
+hold-cells-top: $(TIMING_LIBRARY_COPIES)
+	@test -n "$(HOLD_RUN)" || { echo "HOLD_RUN must name the run that built the layouts"; exit 1; }
+	$(call timing_run,$(hold_top_session) HOLD_DELAYS=$(HOLD_OUT)/ctt_top_FF.delays, \
+	    constraints/ctt_top.func.sdc,hold_cells.tcl,$(HOLD_OUT)/ctt_top_FF.log)
+	$(call hold_cells_run,ctt_top,$(TIMING_TOP_NETLIST),$(TOP_DEF),$(hold_top_libs))
+
+# The lane's netlist cut short must fail.
+hold-cells-bad: $(TIMING_LIBRARY_COPIES)
+	mkdir -p $(TIMING_OUT)/bad
+	head -c 2000000 $(TIMING_LANE_NETLIST) > $(TIMING_OUT)/bad/ctt_lane_cut.v
+	! (cd $(TIMING_ROOT) && $(TIMING_PYTHON) scripts/hold_cells.py --level ctt_lane \
+	    --netlist $(TIMING_OUT)/bad/ctt_lane_cut.v --def $(LANE_DEF) --liberty $(hold_lane_libs) \
+	    --run bad --out $(TIMING_OUT)/bad/hold_cells.rst > $(TIMING_OUT)/bad/hold_cells.log)
+	grep "^FAIL hold cells" $(TIMING_OUT)/bad/hold_cells.log
+
 timing-lane: clock-targets-lane flat-timing-lane cell-mix-lane
 timing-top: clock-targets-top flat-timing-top cell-mix-top
-timing-bad: clock-targets-bad flat-timing-bad cell-mix-bad
+timing-bad: clock-targets-bad flat-timing-bad cell-mix-bad hold-cells-bad
