@@ -858,11 +858,15 @@ SRAMs, beside them, instead of one row that reached the outer SRAMs over
 
 Each rx clock has a compact tree in its lane's outer part, with insertion of
 350 ps or less from the lane pin and skew of 80 ps or less. The rx_data capture
-registers take an early branch of that tree, which keeps the hold delay that
-the 50 ps minimum input delay needs to a few cells a bit. The branch buffer is
-fed from the tree net whose arrival at SS comes closest to 40 ps ahead of the
-mean rx register arrival, less the buffer's own delay, so that the branch stays
-inside the 80 ps skew. The write pointer
+registers take an early branch of that tree. The branch buffer is fed from
+the tree net whose arrival at SS comes closest to 40 ps ahead of the mean rx
+register arrival, less the buffer's own delay, so that the branch stays
+inside the 80 ps skew. The rx insertion is set by depth: every register sits
+eight cells from the pin, behind the clock mux and one of the 32 entry clock
+gates, which the tree builder balances against each other. The capture
+registers' clock therefore comes about 226 ps after the pin at SS, and the
+50 ps minimum input delay leaves each link bit about 136 ps of hold delay at
+FF, eight cells. The write pointer
 registers and the first synchronizer stages of the Gray bus sit as one group
 where the rx and core trees meet.
 

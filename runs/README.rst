@@ -40,6 +40,9 @@ R17  ctt_top   route         39a1456, uncommitted grid          0         0     
 R18  ctt_top   route         06d126d, second checkout           0         0         +18.8      n/a              0    not kept    r16_top_grid.rst
 R19  ctt_lane  sign-off      54e582a                            0         0         +10.4      0                0    5,785.3     r19_signoff.rst
 R19  ctt_top   sign-off      54e582a                            0         0         +17.7      n/a              0    8,038.2     r19_signoff.rst
+R20  ctt_top   route         298c9fd, uncommitted flow changes  0         0         +5.2       n/a              0    not kept    r20_top_clocks_hold.rst
+R20  ctt_top   sign-off      ce4e382, lane of R21               0         0         +3.1       n/a              n/a  not kept    r20_top_clocks_hold.rst
+R21  ctt_lane  sign-off      ce4e382                            0         0         +8.5       0                0    5,735.3     r20_top_clocks_hold.rst
 ===  ========  ============  =================================  ========  ========  =========  ===============  ===  ==========  ==========================
 
 R01 compared three values of SAMPLES at synthesis, whose own estimate of the
@@ -55,3 +58,8 @@ only the top's grid and ran in a second checkout with the sign-off command's
 grid, power and IR checks alone. R16's hold figure was not kept. R14 is the
 lane of R09, rebuilt in the project's own build at the same stage figures,
 with its whole sign-off run fed at the top's M7 crossings.
+
+R20's route row is R20f and its sign-off row is R20h, read by the timing and
+electrical groups of the sign-off command alone. R21 ran in a second
+checkout with the flow changes that were then committed as e69b809 and
+ce4e382, and the project's build reproduced its netlist exactly.
