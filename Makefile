@@ -110,7 +110,7 @@ HANDOFF_FIGURES := build/timing/clock_targets/ctt_top_SS.log build/timing/clock_
 
 handoff-figures: handoff
 	mkdir -p $(HANDOFF_DIR)/figures
-	cp $(HANDOFF_FIGURES) $(HANDOFF_DIR)/figures/
+	for file in $(HANDOFF_FIGURES); do cp $$file $(HANDOFF_DIR)/figures/$$(echo $$file | sed "s|^build/||; s|/|_|g"); done
 	for run in rtl final; do \
 	    grep -h "FIGURE cal_latency_cycles" build/sim/cal_latency/$$run/*.log > $(HANDOFF_DIR)/figures/cal_latency_$$run.txt || exit 1; \
 	done
