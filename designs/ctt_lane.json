@@ -54,7 +54,8 @@
       "+test=crc",
       "+test=lock",
       "+test=link_reset",
-      "+test=overwrite"
+      "+test=overwrite",
+      "+test=scan_load"
     ],
     "timescale": "1ns/1fs"
   },

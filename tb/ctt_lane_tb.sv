@@ -25,6 +25,9 @@ module ctt_lane_tb;
     localparam int FIT_LAG    = 54;
     localparam int LOCK_LAG   = 14;
 
+    // Scan load run: crossing whose last words are loaded by the pulse
+    localparam int SCAN_CROSSING = 20;
+
     // ------------------------------------------------------------------------
     // Case data
     // ------------------------------------------------------------------------
@@ -119,6 +122,7 @@ module ctt_lane_tb;
     logic [3:0]       fit_flags;
     logic             sts_frame_error;
     logic             sts_crc_error;
+    logic             scan_en;
     logic [3:0]       scan_out;
 
     ctt_lane dut (
@@ -149,7 +153,7 @@ module ctt_lane_tb;
         .sts_frame_error   (sts_frame_error),
         .sts_crc_error     (sts_crc_error),
         .scan_mode         (1'b0),
-        .scan_en           (1'b0),
+        .scan_en           (scan_en),
         .scan_in           (4'd0),
         .scan_out          (scan_out)
     );
@@ -577,6 +581,57 @@ module ctt_lane_tb;
         end
     endtask
 
+    // ------------------------------------------------------------------------
+    // Scan load: scan_en at one rx edge only
+    // ------------------------------------------------------------------------
+    // CRC-16/CCITT-FALSE over one halfword, as the receiver computes it
+    function automatic logic [15:0] crc_halfword(input logic [15:0] crc_in, input logic [15:0] data);
+        logic [15:0] crc;
+        crc = crc_in;
+        for (int i = 15; i >= 0; i--) begin
+            crc = {crc[14:0], 1'b0} ^ ((crc[15] ^ data[i]) ? 16'h1021 : 16'h0000);
+        end
+        return crc;
+    endfunction
+
+    // Word 13 of the next frame gets the low half that a frame end there
+    // would take for a good CRC, so its CRC flag would be set only if the
+    // receiver ended frames at word 13
+    function automatic int scan_word();
+        int first;
+        logic [15:0] crc;
+
+        first = 16 * (SCAN_CROSSING + 1);
+        crc = 16'hFFFF;
+        for (int k = 0; k < 13; k++) begin
+            crc = crc_halfword(crc, stream_mem[first + k][31:16]);
+            crc = crc_halfword(crc, stream_mem[first + k][15:0]);
+        end
+        crc = crc_halfword(crc, stream_mem[first + 13][31:16]);
+        stream_mem[first + 13][15:0] = crc;
+        return first + 13;
+    endfunction
+
+    // The pulse covers the rx edge that writes the word and no core edge,
+    // so only the buffer entries load. Every entry then holds the word, and
+    // word 15 of SCAN_CROSSING, not yet read, carries its clear CRC flag.
+    task automatic scan_pulse(input int word);
+        longint rx_fs_at;
+        longint core_before;
+        longint core_after;
+
+        rx_fs_at    = rx_edge_fs(stream_start + longint'(word) + 1);
+        core_before = core_edge_fs((rx_fs_at - core_edge_fs(0)) / core_fs);
+        core_after  = core_before + core_fs;
+        if (rx_fs_at - core_before < 2000 || core_after - rx_fs_at < 2000) begin
+            fail("scan pulse: rx edge within 2 ps of a core edge");
+        end
+        #(real'((core_before + rx_fs_at) / 2) / 1.0e6 - $realtime);
+        scan_en = 1'b1;
+        #(real'((rx_fs_at + core_after) / 2) / 1.0e6 - $realtime);
+        scan_en = 1'b0;
+    endtask
+
     task automatic run_phase(input int phase);
         longint first_rx;
         longint word_zero;
@@ -614,6 +669,11 @@ module ctt_lane_tb;
         $display("phase %0d: arrival %0.3f cycles, release delay %0d (mode %0d)", phase,
                  real'(arrival_fs) / real'(core_fs), release_delay, delay_mode);
         running = 1'b1;
+        if (test_name == "scan_load") begin
+            fork
+                scan_pulse(scan_word());
+            join_none
+        end
 
         run_end = crossing_zero + release_delay + 28 * crossings + FIT_LAG + 8;
         while (core_count < run_end) begin
@@ -681,7 +741,7 @@ module ctt_lane_tb;
         rx_fs   = core_fs * 7 / 4;
         rx_phase_fs = longint'(next_random() % 32'(rx_fs));
 
-        prefix = {"tests/cases/lane_", test_name, "_"};
+        prefix = {"tests/cases/lane_", (test_name == "scan_load") ? "fit" : test_name, "_"};
         $readmemh({prefix, "param.hex"}, param_mem);
         $readmemh({prefix, "stream.hex"}, stream_mem);
         $readmemh({prefix, "cal.hex"}, cal_mem);
@@ -698,12 +758,28 @@ module ctt_lane_tb;
         extra_words   = int'(param_mem[8]);
         lock_count    = int'(param_mem[9]);
 
+        // Scan load: the fit case up to the crossing read during the pulse,
+        // at a release delay that has the pulse inside that read. Its
+        // frame must end with a CRC error, once, and its fits be flagged.
+        if (test_name == "scan_load") begin
+            crossings = SCAN_CROSSING + 1;
+            phases = 1;
+            param_mem[4] = DELAY_MID;
+            param_mem[10] = 1;
+            param_mem[11] = 1;
+            param_mem[12] = 1;
+            window_mem[SCAN_CROSSING][1:0] = 2'b10;
+            window_mem[SCAN_CROSSING][4:3] = 2'd1;
+            window_mem[SCAN_CROSSING][23:16] = window_mem[SCAN_CROSSING][31:24];
+        end
+
         // Idle inputs
         core_count   = 0;
         rx_count     = 0;
         running      = 1'b0;
         link_reset   = 1'b1;
         checks       = 0;
+        scan_en      = 1'b0;
         rx_rst_n     = 1'b0;
         rx_valid     = 1'b0;
         rx_data      = '0;

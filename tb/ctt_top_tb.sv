@@ -52,6 +52,7 @@ module ctt_top_tb;
     localparam logic [15:0] REG_RELEASE_DELAY  = 16'h0008;
     localparam logic [15:0] REG_SEED_THRESHOLD = 16'h000C;
     localparam logic [15:0] REG_LATE_THRESHOLD = 16'h0010;
+    localparam logic [15:0] REG_STATUS         = 16'h0014;
     localparam logic [15:0] REG_CROSSING       = 16'h001C;
     localparam logic [15:0] REG_SCRATCH        = 16'h0020;
     localparam logic [31:0] ID_VALUE           = 32'h4354_5401;
@@ -1074,6 +1075,80 @@ module ctt_top_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Lock loss latency of a link reset
+    // ------------------------------------------------------------------------
+    // A link reset that falls between rx edges E0 and E1 asserts the lane's
+    // rx reset at E2 and clears its lock register at E3. With c the first
+    // core edge after E3, the lock bit then passes the two synchronizer
+    // stages (c, c + 1), aln_locked (c + 2) and the STATUS register (c + 3).
+    // A STATUS read whose request is first sampled at c + 1 takes the
+    // register at c + 3 and must read the lane unlocked. A reset asserted
+    // one rx edge late would still read locked there.
+    localparam int     LOCK_LANE   = 7;
+    localparam longint EDGE_MARGIN = 20000;  // fs
+
+    // Index of the last core edge at or before a time
+    function automatic longint core_index(longint time_fs);
+        return (time_fs - core_edge_fs(0)) / core_fs;
+    endfunction
+
+    task automatic lock_loss_check();
+        longint pclk_fs_at;
+        longint now_fs;
+        longint core_before;
+        longint rx_index;
+        longint rx_e3;
+        longint rx_e0;
+        bit     found;
+        apb_op_t op;
+
+        apb_queue.push_back(make_op(1'b0, REG_STATUS, 32'h1 << (8 + LOCK_LANE),
+                                    32'h1 << (8 + LOCK_LANE), EXPECT_OK,
+                                    "STATUS read before the link reset"));
+        apb_idle_wait();
+
+        // A pclk edge P between core edges c and c + 1, and an rx edge E3
+        // between c - 1 and c, each clear of the other clock's edges
+        now_fs = longint'($realtime * 1.0e6);
+        found = 1'b0;
+        for (longint n = (now_fs - 1000 - pclk_phase_fs) / pclk_fs + 2; n < 100000 && !found; n++) begin
+            pclk_fs_at = 1000 + pclk_phase_fs + n * pclk_fs;
+            core_before = core_edge_fs(core_index(pclk_fs_at));
+            if (pclk_fs_at - core_before < EDGE_MARGIN || core_before + core_fs - pclk_fs_at < EDGE_MARGIN) begin
+                continue;
+            end
+            rx_index = (core_before - core_fs + EDGE_MARGIN - rx_first_fs[LOCK_LANE] + rx_fs - 1) / rx_fs;
+            rx_e3 = rx_first_fs[LOCK_LANE] + rx_index * rx_fs;
+            rx_e0 = rx_e3 - 3 * rx_fs;
+            if (rx_e3 <= core_before - EDGE_MARGIN && rx_e0 > now_fs + pclk_fs && pclk_fs_at - pclk_fs / 2 > now_fs) begin
+                found = 1'b1;
+            end
+        end
+        checks++;
+        if (!found || rx_run[LOCK_LANE] !== 1'b1 || link_hold[LOCK_LANE] !== 1'b0) begin
+            fail("lock loss check: no link clock or no edge pair to place the link reset");
+            return;
+        end
+
+        // Reset sampled on the falling edge after E0, setup phase from the
+        // falling pclk edge before P, which may come first
+        op = make_op(1'b0, REG_STATUS, 32'h0, 32'h1 << (8 + LOCK_LANE), EXPECT_OK,
+                     $sformatf("STATUS read at the lock loss of lane %0d", LOCK_LANE));
+        fork
+            begin
+                #(real'(rx_e0 + rx_fs / 4) / 1.0e6 - $realtime);
+                link_hold[LOCK_LANE] = 1'b1;
+            end
+            begin
+                #(real'(pclk_fs_at - pclk_fs / 2) / 1.0e6 - $realtime);
+                apb_busy = 1'b1;
+                apb_execute(op);
+                apb_busy = 1'b0;
+            end
+        join
+    endtask
+
+    // ------------------------------------------------------------------------
     // Release delay from the arrival times of the eight links
     // ------------------------------------------------------------------------
     longint legal_low;
@@ -1351,6 +1426,13 @@ module ctt_top_tb;
         end
         apb_idle_wait();
         end_segment();
+
+        // The streams and the candidate checks end first; a lane keeps its
+        // lock while rx_valid is low
+        if (test_name == "deskew_min") begin
+            running = 1'b0;
+            lock_loss_check();
+        end
 
         if (test_name == "deskew") begin
             report_deskew(offsets, release_text);
