@@ -43,6 +43,8 @@ R19  ctt_top   sign-off      54e582a                            0         0     
 R20  ctt_top   route         298c9fd, uncommitted flow changes  0         0         +5.2       n/a              0    not kept    r20_top_clocks_hold.rst
 R20  ctt_top   sign-off      ce4e382, lane of R21               0         0         +3.1       n/a              n/a  not kept    r20_top_clocks_hold.rst
 R21  ctt_lane  sign-off      ce4e382                            0         0         +8.5       0                0    5,735.3     r20_top_clocks_hold.rst
+R22  ctt_lane  sign-off      53fe8cf, empty build folder        0         0         +8.5       0                0    5,735.3     r22_closing.rst
+R22  ctt_top   sign-off      53fe8cf, empty build folder        0         0         +3.1       n/a              0    7,345.3     r22_closing.rst
 ===  ========  ============  =================================  ========  ========  =========  ===============  ===  ==========  ==========================
 
 R01 compared three values of SAMPLES at synthesis, whose own estimate of the
