@@ -153,6 +153,47 @@ xcheck-top-bad:
 	    && echo "unknown check failed the unknown input as it must"; fi
 
 # ============================================================================
+# Lane scan_en load run
+# ============================================================================
+# The run pulses scan_en at one rx edge in traffic. The RTL then loads every
+# buffer entry, while a scan-inserted netlist shifts its chains, so the run
+# is read on the RTL alone: as it stands, where it must pass, and with the
+# receiver's frame end also taken at word 13, where it must fail.
+LANE_DESIGN    := $(PROJECT_DIR)/designs/ctt_lane.json
+LANE_BENCH     := $(PROJECT_DIR)/tb/ctt_lane_tb.sv
+LANE_RTL_FILES  = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; \
+                  print(' '.join(json.load(open('$(LANE_DESIGN)'))['files']))"))
+LANE_PERIOD_NS  = $(shell python3 -c "import json; print(json.load(open('$(LANE_DESIGN)'))['clocks'][0]['period_ns'])")
+SCAN_LOAD_DIR  := $(SIM_DIR)/scan_load
+FRAME_END_RTL  := assign frame_end   = (position_q == 4'd15);
+FRAME_END_BAD  := assign frame_end   = ((position_q | 4'd2) == 4'd15);
+
+.PHONY: scan-load-rtl scan-load-bad
+
+# $(1) folder, $(2) design files
+define scan_load_run
+	printf '%s\n' $(2) $(CELL_SEQ_KIT) $(LANE_BENCH) > $(1)/files.f
+	cd $(PROJECT_DIR) && $(SIMULATOR) sim -f $(1)/files.f --top ctt_lane_tb --timescale 1ns/1fs \
+	    --threads 1 --build-threads 1 +test=scan_load +period_ns=$(LANE_PERIOD_NS) > $(1)/run.log 2>&1; \
+	    echo "EXIT $$?" >> $(1)/run.log
+	grep -E "^(phase|BENCH|EXIT)" $(1)/run.log
+endef
+
+scan-load-rtl:
+	rm -rf $(SCAN_LOAD_DIR)/rtl && mkdir -p $(SCAN_LOAD_DIR)/rtl
+	$(call scan_load_run,$(SCAN_LOAD_DIR)/rtl,$(LANE_RTL_FILES))
+	grep -q "^BENCH PASS" $(SCAN_LOAD_DIR)/rtl/run.log && grep -q "^EXIT 0" $(SCAN_LOAD_DIR)/rtl/run.log
+
+scan-load-bad:
+	rm -rf $(SCAN_LOAD_DIR)/bad && mkdir -p $(SCAN_LOAD_DIR)/bad
+	sed "s/$(FRAME_END_RTL)/$(FRAME_END_BAD)/" $(PROJECT_DIR)/rtl/lane_rx.sv > $(SCAN_LOAD_DIR)/bad/lane_rx.sv
+	grep -qF "$(FRAME_END_BAD)" $(SCAN_LOAD_DIR)/bad/lane_rx.sv
+	$(call scan_load_run,$(SCAN_LOAD_DIR)/bad,$(subst $(PROJECT_DIR)/rtl/lane_rx.sv,$(SCAN_LOAD_DIR)/bad/lane_rx.sv,$(LANE_RTL_FILES)))
+	if grep -q "^BENCH PASS" $(SCAN_LOAD_DIR)/bad/run.log; then echo "scan_load passed the frame end at word 13"; false; fi
+	grep -q "^BENCH FAIL scan_load" $(SCAN_LOAD_DIR)/bad/run.log
+	@echo "scan_load failed the frame end at word 13 as it must"
+
+# ============================================================================
 # Top testbench runs with the simulator
 # ============================================================================
 TOP_BENCH      := $(PROJECT_DIR)/tb/ctt_top_tb.sv
