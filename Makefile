@@ -119,7 +119,7 @@ handoff-figures: handoff
 # Every level from its committed sources to GDS, then the sign-off command
 # level by level, lane first, and the project's own scripts. Each step runs
 # even after a failure, and the target fails if any step did.
-SIGNOFF_STEPS := feeds signoff-lane signoff-top scan-lane scan-top xcheck-top \
+SIGNOFF_STEPS := feeds signoff-lane signoff-top scan-lane scan-top xcheck-top scan-load-rtl \
                  timing-lane timing-top hold-cells-lane hold-cells-top deskew-campaign \
                  deskew-campaign-final cal-latency handoff-figures
 
@@ -167,5 +167,5 @@ ci-early: place-lane place-top
 
 ci-floorplan: check-floorplan-lane check-floorplan-top check-floorplan-bad
 
-ci-sim: scan-lane scan-lane-bad xcheck-top xcheck-top-bad deskew-campaign deskew-campaign-bad \
-        cal-latency-rtl
+ci-sim: scan-lane scan-lane-bad xcheck-top xcheck-top-bad scan-load-rtl scan-load-bad \
+        deskew-campaign deskew-campaign-bad cal-latency-rtl

@@ -54,8 +54,7 @@
       "+test=crc",
       "+test=lock",
       "+test=link_reset",
-      "+test=overwrite",
-      "+test=scan_load"
+      "+test=overwrite"
     ],
     "timescale": "1ns/1fs"
   },
