@@ -17,7 +17,7 @@ CHECK_DIR := build/checks
 comma     := ,
 
 .PHONY: help test model model-test cases bench coverage mutants \
-        ci-mutants ci-flow ci-early ci-floorplan ci-sim \
+        ci-mutants ci-flow ci-early ci-floorplan ci-sim scan-hunt \
         feeds handoff handoff-figures signoff signoff-lane signoff-top picture
 
 help:
@@ -167,5 +167,10 @@ ci-early: place-lane place-top
 
 ci-floorplan: check-floorplan-lane check-floorplan-top check-floorplan-bad
 
-ci-sim: scan-lane scan-lane-bad xcheck-top xcheck-top-bad scan-load-rtl scan-load-bad \
+ci-sim: scan-lane scan-lane-bad xcheck-top xcheck-top-bad scan-load-rtl scan-load-bad scan-hunt \
         deskew-campaign deskew-campaign-bad cal-latency-rtl
+
+# The top run scan_hunt on the RTL, and on a copy with mutant 101 where it
+# must fail
+scan-hunt:
+	$(MAKE) --no-print-directory -f tests/proofs/proofs.mk catch-rx-hunt-position

@@ -21,6 +21,7 @@ module ctt_top_tb;
     localparam int LINK_LEAD    = 40;
     localparam int PCLK_PS      = 10000;
     localparam int APB_TIMEOUT  = 600;
+    localparam int HUNT_LANE    = 7;
 
     localparam int EV_WRITE           = 1;
     localparam int EV_WRITE_ERROR     = 2;
@@ -53,6 +54,7 @@ module ctt_top_tb;
     localparam logic [15:0] REG_SEED_THRESHOLD = 16'h000C;
     localparam logic [15:0] REG_LATE_THRESHOLD = 16'h0010;
     localparam logic [15:0] REG_STATUS         = 16'h0014;
+    localparam logic [15:0] REG_ERRORS         = 16'h0018;
     localparam logic [15:0] REG_CROSSING       = 16'h001C;
     localparam logic [15:0] REG_SCRATCH        = 16'h0020;
     localparam logic [31:0] ID_VALUE           = 32'h4354_5401;
@@ -195,6 +197,7 @@ module ctt_top_tb;
     logic        pready;
     logic        pslverr;
     logic [35:0] scan_out;
+    logic        scan_en = 1'b0;
 
     ctt_top dut (
         .core_clk   (core_clk),
@@ -249,7 +252,7 @@ module ctt_top_tb;
         .pslverr    (pslverr),
         .scan_clk   (1'b0),
         .scan_mode  (1'b0),
-        .scan_en    (1'b0),
+        .scan_en    (scan_en),
         .scan_in    (36'd0),
         .scan_out   (scan_out)
     );
@@ -300,6 +303,9 @@ module ctt_top_tb;
     // ------------------------------------------------------------------------
     // Link streams, driven on the falling edge for the next rising edge
     // ------------------------------------------------------------------------
+    // Words of the scan_hunt run by rx edge, which replace the stream
+    logic [31:0] hunt_words [longint];
+
     for (genvar k = 0; k < LANES; k++) begin : g_link
         logic        reset_n = 1'b0;
         logic        valid   = 1'b0;
@@ -317,6 +323,10 @@ module ctt_top_tb;
             reset_n = ~(link_hold[k] | (rx_edges[k] < 20) | entry[33]);
             valid   = entry[32];
             data    = entry[32] ? entry[31:0] : 32'hBEEF_0000 | 32'(index & 16'hFFFF);
+            if (k == HUNT_LANE && hunt_words.exists(rx_edges[k] + 1)) begin
+                valid = 1'b1;
+                data  = hunt_words[rx_edges[k] + 1];
+            end
         end
 
         assign rx_rst_n[k] = reset_n;
@@ -1149,6 +1159,137 @@ module ctt_top_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Scan load while a lane hunts
+    // ------------------------------------------------------------------------
+    // The lane is aligned on crossings c-2 and c-1, and frames c and c+1
+    // have no sync, so the receiver hunts from word 0 of c+1 while the words
+    // of c are unread. The next word is a word 0 of c+2, which a scan_en
+    // pulse at no core edge loads with its first flag into every buffer
+    // entry, so the unread entries become copies that are due and kept. The
+    // release delay is raised by HUNT_HOLD cycles after the lock loss, so
+    // that the lane relocks before the release of c+2, reads the copies as
+    // its frame and must report it bad.
+    localparam int HUNT_EARLY = 22;
+    localparam int HUNT_HOLD  = 20;
+
+    function automatic logic [15:0] crc_halfword(input logic [15:0] crc_in, input logic [15:0] data);
+        logic [15:0] crc;
+        crc = crc_in;
+        for (int i = 15; i >= 0; i--) begin
+            crc = {crc[14:0], 1'b0} ^ ((crc[15] ^ data[i]) ? 16'h1021 : 16'h0000);
+        end
+        return crc;
+    endfunction
+
+    function automatic longint rx_edge_fs(int lane, longint edge_index);
+        return rx_first_fs[lane] + (edge_index - 1) * rx_fs;
+    endfunction
+
+    // One frame from rx edge first on, with a good CRC
+    task automatic hunt_frame(input longint first, input longint crossing, input bit sync);
+        logic [15:0] crc;
+        logic [31:0] word;
+
+        crc = 16'hFFFF;
+        for (int w = 0; w < FRAME_WORDS; w++) begin
+            if (w == 0) begin
+                word = {sync ? SYNC_WORD : 16'h0000, 12'(crossing), 4'(HUNT_LANE)};
+            end
+            else begin
+                word = {16'(1000 + 16 * w), 16'(1001 + 16 * w)};
+            end
+            crc = crc_halfword(crc, word[31:16]);
+            if (w == FRAME_WORDS - 1) begin
+                word[15:0] = crc;
+            end
+            crc = crc_halfword(crc, word[15:0]);
+            hunt_words[first + w] = word;
+        end
+    endtask
+
+    task automatic scan_hunt_check();
+        longint delay;
+        longint crossing;
+        longint release_edge;
+        longint word_zero [6];
+        longint hunt_word;
+        longint rx_fs_at;
+        longint core_before;
+        longint core_after;
+
+        // Link reset, so that the buffer's write pointer starts from 0, and
+        // ERRORS cleared of the case
+        apb_idle_wait();
+        link_hold[HUNT_LANE] = 1'b1;
+        repeat (32) begin
+            @(negedge core_clk);
+        end
+        link_hold[HUNT_LANE] = 1'b0;
+        apb_queue.push_back(make_op(1'b1, REG_ERRORS, 32'h00FF_FFFF, 32'hFFFF_FFFF, EXPECT_OK,
+                                    "ERRORS clear"));
+        apb_idle_wait();
+
+        // Word 0 of each frame reaches the receiver HUNT_EARLY cycles before
+        // the release of its crossing
+        delay = release_delay[delay_select];
+        crossing = (core_edges + 28 * 8 - segment_zero - delay) / 28;
+        for (int f = 0; f < 6; f++) begin
+            word_zero[f] = (core_edge_fs(segment_zero + 28 * (crossing - 4 + f) + delay)
+                            - HUNT_EARLY * core_fs - rx_first_fs[HUNT_LANE]) / rx_fs;
+        end
+
+        // Confirmation, lock and alignment
+        hunt_frame(word_zero[0], crossing + 100, 1'b1);
+        hunt_frame(word_zero[1], crossing + 101, 1'b1);
+        hunt_frame(word_zero[2], crossing - 2, 1'b1);
+        hunt_frame(word_zero[3], crossing - 1, 1'b1);
+
+        // Two missing sync patterns, the word 0 of c+2, then two more sync
+        // words to relock and a frame of a crossing never due
+        hunt_frame(word_zero[4], crossing, 1'b0);
+        hunt_word = word_zero[5] + 1;
+        hunt_words[word_zero[5]] = {16'h0000, 12'(crossing + 1), 4'(HUNT_LANE)};
+        hunt_words[hunt_word] = {SYNC_WORD, 12'(crossing + 2), 4'(HUNT_LANE)};
+        for (int w = 1; w < 2 * FRAME_WORDS; w++) begin
+            hunt_words[hunt_word + w] = (w == FRAME_WORDS) ? {SYNC_WORD, 16'h0000} : 32'h0000_1234;
+        end
+        hunt_frame(hunt_word + 2 * FRAME_WORDS, crossing + 20, 1'b1);
+
+        // The receiver takes the word one rx edge after the port register
+        rx_fs_at = rx_edge_fs(HUNT_LANE, hunt_word + 1);
+        core_before = core_edge_fs(core_index(rx_fs_at));
+        core_after = core_before + core_fs;
+        checks++;
+        if (rx_fs_at - core_before < 2000 || core_after - rx_fs_at < 2000) begin
+            fail("scan hunt: rx edge within 2 ps of a core edge");
+            return;
+        end
+        fork
+            begin
+                #(real'((core_before + rx_fs_at) / 2) / 1.0e6 - $realtime);
+                scan_en = 1'b1;
+                #(real'((rx_fs_at + core_after) / 2) / 1.0e6 - $realtime);
+                scan_en = 1'b0;
+            end
+        join_none
+
+        // The write is applied in a gap after the lock loss and before the
+        // release of c+2
+        release_edge = segment_zero + 28 * crossing + delay;
+        while (core_edges < release_edge) begin
+            @(negedge core_clk);
+        end
+        apb_queue.push_back(make_op(1'b1, REG_RELEASE_DELAY, 32'(delay + HUNT_HOLD), 32'h1FF,
+                                    EXPECT_OK, "RELEASE_DELAY write after the lock loss"));
+        while (core_edges < release_edge + 56 + HUNT_HOLD + 48) begin
+            @(negedge core_clk);
+        end
+        apb_queue.push_back(make_op(1'b0, REG_ERRORS, 32'h0080_0000, 32'h00FF_FF00, EXPECT_OK,
+                                    "ERRORS after the crossing of the loaded word 0"));
+        apb_idle_wait();
+    endtask
+
+    // ------------------------------------------------------------------------
     // Release delay from the arrival times of the eight links
     // ------------------------------------------------------------------------
     longint legal_low;
@@ -1277,8 +1418,8 @@ module ctt_top_tb;
         pclk_phase_fs = longint'(next_random() % 32'(pclk_fs));
 
         // Case data. The deskew campaign runs the deskew_min case at any
-        // seed and release delay.
-        case_name = (test_name == "deskew") ? "deskew_min" : test_name;
+        // seed and release delay, and scan_hunt runs it before its own part.
+        case_name = (test_name == "deskew" || test_name == "scan_hunt") ? "deskew_min" : test_name;
         prefix = {"tests/cases/top_", case_name, "_"};
         $readmemh({prefix, "param.hex"}, param_mem);
         $readmemh({prefix, "stream.hex"}, stream_mem);
@@ -1432,6 +1573,11 @@ module ctt_top_tb;
         if (test_name == "deskew_min") begin
             running = 1'b0;
             lock_loss_check();
+        end
+
+        if (test_name == "scan_hunt") begin
+            running = 1'b0;
+            scan_hunt_check();
         end
 
         if (test_name == "deskew") begin

@@ -67,15 +67,25 @@ UNPACK_STARTED_RESET = (
     "            started_q <= 1'b1;\n",
 )
 
+FIT_WINDOW_IGNORED = (
+    "rtl/lane_fit.sv",
+    "        if (window_bad) begin\n",
+    "        if (1'b0) begin\n",
+)
+
 # Survivors of the mutants check (top numbers 90, 101 and 109), and controls
-# that a proof must fail: the lane register cleared, and the extra history
-# shift of mutant 110 made visible by a start flag that leaves reset set
+# that a proof must fail: the lane register cleared, the extra history
+# shift of mutant 109 made visible by a start flag that leaves reset set,
+# and a fit that passes the results of an invalid window. The unchanged
+# copy serves the proofs of one design.
 MUTANTS = {
+    "original": [],
     "calfeed_lane": [CALFEED_LANE],
     "calfeed_lane_zero": [CALFEED_LANE_ZERO],
     "rx_hunt_position": [RX_HUNT_POSITION],
     "unpack_phase_reset": [UNPACK_PHASE_RESET],
     "unpack_phase_started": [UNPACK_PHASE_RESET, UNPACK_STARTED_RESET],
+    "fit_window_ignored": [FIT_WINDOW_IGNORED],
 }
 
 # ============================================================================
