@@ -2,15 +2,15 @@
 Yaounde-CTT integration notes
 =============================
 
-.. figures: run R19
+.. figures: run R24
 
 Yaounde-CTT is one hard block, ``ctt_top``, and the trigger ASIC carries
 two of them. Each block holds its eight lanes (``u_lane0`` to ``u_lane7``)
 and its 13 SRAMs. The link PHYs abut the north and south edges over their lanes, the
 PLL sits in a keep-out at the middle of the south edge, the vertex, APB and
 test ports face west and the candidate ports face east. The layout figures
-below are those of run R19, the whole sign-off of both levels at commit
-54e582a.
+below are those of run R24, the whole sign-off of both levels
+(``make signoff RUN=R24``) from an empty build folder at commit 401660e.
 
 1 Placement
 ===========
@@ -20,7 +20,7 @@ below are those of run R19, the whole sign-off of both levels at commit
 
 The block outline is derived from the routed lane. The south edge is the
 wider one, because it carries two pairs of mirrored lanes with the PLL
-keep-out between them. The die width of run R19 is derived as below.
+keep-out between them. The die width of run R24 is derived as below.
 
 ===============================  ==============  ==========
 South edge item                  Count           Width (um)
@@ -34,7 +34,7 @@ die width                                        588.056
 ===============================  ==============  ==========
 
 The height follows from an outline of 2.15 to 1, rounded up to an even
-number of 0.27 um rows. The die height of run R19 is derived as below.
+number of 0.27 um rows. The die height of run R24 is derived as below.
 
 ===========================  ======================  ===========
 Item                         Count                   Height (um)
@@ -47,14 +47,14 @@ die height                   998 rows of 0.27 um     273.78
 ===========================  ======================  ===========
 
 The block is therefore 588.056 x 273.78 um (160,998 um²) and the lane
-126.684 x 77.76 um in run R19. The specification's first estimate was about
+126.684 x 77.76 um in run R24. The specification's first estimate was about
 545 x 248 um, from a lane planned at 110 x 65.88 um (the specification,
 section 11).
 
 1.2 Lanes and link edges
 ------------------------
 
-The lanes are placed as listed below (run R19). Origins are the lower left
+The lanes are placed as listed below (run R24). Origins are the lower left
 corner of each lane in block coordinates. A lane in R0 has its link pins on
 its north edge, and a mirrored lane (MX) on its south edge, so every lane's
 link pins lie on the die edge that its PHY abuts. The link pins of a lane
@@ -83,19 +83,21 @@ section 1). A PHY must therefore be connected to the lane of its own tower.
 The PLL is 45 x 45 um and stands at the middle of the south edge. Its 5 um
 halo is counted into the keep-out on the three open sides, so the keep-out
 box is 55 x 50 um, from x = 266.528 to 321.528 um and y = 0 to 50 um in run
-R19. No cell of the block is placed in it, and signal routing is blocked on
-M1 to M7. Only the supply straps run over it.
+R24. No cell of the block is placed in it, and signal routing is blocked on
+M1 to M7. Only the block's supply straps on M5 to M9 and their vias run over
+it, so the PLL's own metal must stay on M1 to M4 inside the box. The block's
+abstract does not show the box as free (section 8.6).
 
 The core_clk pin is the PLL pin. It stands on the south edge at
 x = 263.532 um on M5, in the 3 um between lane 5 and the keep-out, where the
-core_clk trunk turns north (run R19). core_rst_n stands beside it at
+core_clk trunk turns north (run R24). core_rst_n stands beside it at
 x = 263.628 um.
 
 1.4 Pins by edge
 ----------------
 
 The pins are placed by edge as listed below, with the counts and layers of
-run R19.
+run R24.
 
 =====  =============================================================  =====  =====
 Edge   Pins                                                           Count  Layer
@@ -131,8 +133,8 @@ The lane's grid runs from the cell rails to M6 straps, which are its supply
 pins. The block adds M7 straps over the whole die and a mesh of M8 and M9,
 fed at the bumps on M9. The top's M7 straps connect to the lanes' M6 pins
 where they cross them, and the SRAMs' M4 supply pins connect to the top's
-M5 straps. The straps are listed below. The pitch is that between two
-straps of one rail.
+M5 straps. The straps of run R24 are listed below. The pitch is that between
+two straps of one rail.
 
 =====  ==========  ==========  ==========  ==========  ==========================
 Layer  Direction   Width (um)  Lane pitch  Top pitch   Use
@@ -154,8 +156,8 @@ The block is fed from 45 VDD and 45 VSS bumps on a square 40 um lattice,
 with the two rails set out like a chessboard. Each pad is 16 um square and
 is centred midway between a VDD and a VSS strap on M9, so that it overlaps
 two straps of its own rail. The analysis feeds each of those straps at five
-points over the pad's height. The lattice of run R19 is listed below, in
-block coordinates.
+points over the pad's height, 450 points a rail. The lattice of run R24 is
+listed below, in block coordinates.
 
 =======================  ==========================================
 Item                     Value
@@ -171,21 +173,21 @@ bumps is not part of the figures in section 2.3.
 2.3 IR drop and power
 ---------------------
 
-The specification's static IR-drop limit is 3% per rail, shared between the
+The specification's static IR-drop limit is 3% per rail, divided between the
 levels because their drops add (the specification, section 13). The lane's
 own analysis is fed where the top's M7 straps cross its M6 pins, so no part
-of the grid falls outside both shares. The shares and the drops of run R19
-are listed below.
+of the grid falls outside both shares. The shares and the drops of run R24
+are listed below. The totals are the sums of the two levels.
 
 =====  ==============================  ==========  ==========  ============
 Level  Share (specification's limit)   VDD drop    VSS drop    Worst at
 =====  ==============================  ==========  ==========  ============
 lane   1.0%                            0.82%       0.51%
-top    2.0%                            1.78%       1.82%       u_lane6
-total  3.0%                            2.60%       2.33%
+top    2.0%                            1.77%       1.82%       u_lane6
+total  3.0%                            2.59%       2.33%
 =====  ==============================  ==========  ==========  ============
 
-The power estimate of run R19 is 248.9 mW for the block and 18.6 mW for one
+The power estimate of run R24 is 249.7 mW for the block and 18.5 mW for one
 lane. The SRAMs are counted at the specification's fixed powers of 3.0 mW
 (fakeram7_64x256), 2.0 mW (fakeregfile_64x64) and 1.0 mW (fakeram_256x128).
 
@@ -219,8 +221,8 @@ offset, and a link that drifts against core_clk raises fill errors.
 The core_clk pin is the root of the block's tree, and the PLL drives it
 directly. The trunk runs north beside the keep-out to the centre band, and
 the spine runs east and west along the band. The specification's budget for
-the tree is listed below. Insertion is measured at SS with the 5% late
-derate, and at FF.
+the tree is listed below (the specification, section 12). Insertion is
+measured at SS with the 5% late derate, and at FF.
 
 =====================================  ===========
 Part                                   Budget (ps)
@@ -233,31 +235,39 @@ limit                                  600
 =====================================  ===========
 
 The insertion and skew over every core_clk register of the flat block,
-lanes and SRAM clock pins included, are listed below (run R19).
+lanes and SRAM clock pins included, are listed below (run R24).
 
 ===============================  ======================  ===========  ==========
 Figure                           Specification's limit   SS, derated  FF
 ===============================  ======================  ===========  ==========
-insertion from the core_clk pin  600 ps                  590.0 ps     358.7 ps
-skew                             100 ps                  106.5 ps     61.4 ps
+insertion from the core_clk pin  600 ps                  522.3 ps     323.0 ps
+skew                             100 ps                  88.9 ps      55.8 ps
 ===============================  ======================  ===========  ==========
 
-The skew at SS misses the specification's limit (section 8.3). The block's
-timing views carry the insertion in their arcs from the core_clk pin.
+The latest sink is a register in lane 6. The earliest is the clock pin of
+the calibration SRAM u_cal7, at 433.3 ps at SS and 267.1 ps at FF (run R24),
+because every SRAM clock pin takes a branch of its own that is aimed 30 ps
+ahead of the mean register arrival, to cover the macros' hold (the
+specification, section 12). The block's timing views carry the insertion in
+their arcs from the core_clk pin.
 
 3.3 Link clocks
 ---------------
 
 Each rx clock has its own compact tree in its lane's outer part. Its
-figures, taken from the lane's rx_clk pin, are listed below (run R19, worst
-lane).
+figures over the flat block, taken from the lane's rx_clk pin, are listed
+below (run R24, worst lane).
 
 =========  ======================  ===========  ==========
 Figure     Specification's limit   SS, derated  FF
 =========  ======================  ===========  ==========
-insertion  350 ps                  281.6 ps     153.9 ps
-skew       80 ps                   32.6 ps      16.6 ps
+insertion  350 ps                  279.0 ps     154.2 ps
+skew       80 ps                   30.1 ps      16.5 ps
 =========  ======================  ===========  ==========
+
+The lane timed alone gives an insertion of 287.6 ps at SS and 158.5 ps at
+FF in the same run, because it counts from the lane's own port, where the
+flat block counts from the first cells on the lane's rx_clk net.
 
 The PHY launches its data on the clock that it forwards, so the link budgets
 count from the rx_clk pin and not from the clock's arrival at the registers.
@@ -266,13 +276,34 @@ later than 624 ps after the edge of rx_clk k at the block's pin. Any
 difference in wire delay between rx_clk k and its data on the way from the
 PHY counts against these budgets.
 
-3.4 Port budgets
+3.4 Gray buses
+--------------
+
+Each lane's elastic buffer crosses its 6-bit write pointer into core_clk as
+a Gray code through a two-flop synchronizer. The write side never stalls and
+a true overwrite is found on the read side from the lap bit, so the read
+pointer does not cross (the specification, section 4.1). The block
+therefore has eight Gray buses, one a lane and all into core_clk, and none
+into an rx clock. The clock targets script found exactly that count over the
+flat block in run R24. A bit's delay counts from the rx_clk edge at the
+block's pin to the bit's arrival at the first synchronizer flop, so it holds
+the launching register's clock insertion. The worst figures of the eight
+buses are listed below (run R24).
+
+=====================================  ======================  ===========  ==========
+Figure                                 Specification's limit   SS, derated  FF
+=====================================  ======================  ===========  ==========
+bit delay to the first synchronizer    600 ps                  416.5 ps     216.2 ps
+spread between the bits of one bus     100 ps                  13.3 ps      5.9 ps
+=====================================  ======================  ===========  ==========
+
+3.5 Port budgets
 ----------------
 
 The port budgets of the functional mode are listed below, as input and
 output delays in the clock's own domain (the interface specification,
 section 2). Every budget other than the link budgets counts from the mean
-clock arrival at the block's port registers.
+clock arrival at the block's port registers (section 8.5).
 
 ====================================  ========  =====================  ================  =================
 Ports                                 Clock     Reference              Input (max, min)  Output (max, min)
@@ -286,7 +317,7 @@ prdata, pready, pslverr               pclk      mean register arrival           
 
 The resets have no budget, because each is synchronized inside the block.
 
-3.5 Modes
+3.6 Modes
 ---------
 
 Two modes are signed off, and capture is not one of them. The case values of
@@ -394,8 +425,13 @@ phase between them, the range is about five values wide, so D must be set
 from the measured T_k. RELEASE_DELAY accepts 32 to 511, resets to 64, and
 answers PSLVERR to a value below 32. Every value inside the range gives the
 same candidates, at a latency of D + 132 core cycles from the start of a
-crossing. The block does not report T_k.
+crossing (the specification, section 7.5). The deskew campaign of run R24
+placed D at the low end, the middle and the high end of the range for 24
+random sets of lane offsets from 0 to 24 words, and all 72 runs matched the
+reference model at that latency, on the RTL and on the final netlists. The
+block does not report T_k.
 
+A value above the range is not always caught by a fill error (section 8.4).
 A new value is applied in the calibration gap. It flushes every lane and
 restarts the releases, and crossings between the last old release and the
 first new one give no candidate slot. Each lane rejoins at the first or
@@ -449,31 +485,49 @@ on the west edge. Chains are ordered by clock tree, and a lockup latch is
 placed wherever a chain passes to another tree. The latch opens while its
 clock is low, so it adds no shift cycle. Synchronizer and reset-synchronizer
 flops stay out of every chain, and every clock gate opens on scan_en. The
-chains of the final netlists of run R19 are listed below.
+chains of the final netlists of run R24 are listed below.
 
 =============  ==========  ==============  ==============
 Chains         Scan flops  Lockup latches  Inversion
 =============  ==========  ==============  ==============
 4k to 4k + 2   2093 each   none            inverting
 4k + 3         2093        2               inverting
-32 and 34      1686 each   none            non-inverting
-33             1687        none            inverting
-35             1687        2               inverting
+32 and 34      1830 each   none            non-inverting
+33             1831        none            inverting
+35             1831        2               inverting
 =============  ==========  ==============  ==============
 
 Chain n runs from scan_in[n] to scan_out[n]. The lockup latches of chain
 4k + 3 sit where the chain passes from lane k's core_clk tree to its rx tree
 and back, and those of chain 35 where it passes from the core tree to the
-APB tree and back. Each lane keeps 22 flops and
-the top 14 out of the chains (run R19). The longest chain takes 2093
-scan_clk cycles to load.
+APB tree and back. Each lane keeps 22 flops and the top 14 out of the chains
+(run R24). The longest chain takes 2093 scan_clk cycles to load.
 
 In shift mode scan_mode and scan_en are 1, the functional clocks are held
-low (section 3.5) and scan_clk reaches every scan register through the clock
-muxes at 10 ns. The shift-mode constraints give every data port, the chain
-ports included, 3 ns in and out against scan_clk, and the block was signed
-off with them. The shift simulation of run R19 passed on all 36 chains of
+low (section 3.6) and scan_clk reaches every scan register through the clock
+muxes at 10 ns. The shift simulation of run R24 passed on all 36 chains of
 the final block netlist and on the 4 chains of the final lane netlist.
+
+The interface specification (section 4.6) gives scan_in and scan_out 5 ns in
+and out at the die. The block's shift-mode constraints give every data port,
+the chain ports included, only 3 ns in and out against scan_clk, with 0 ns
+as the minimum, and the block was signed off with them. The budgets and the
+worst setup slack that the sign-off of run R24 found on the chain ports are
+listed below.
+
+========  =======================  ===============  ===========================
+Ports     Interface specification  Signed off with  Worst setup slack, SS
+========  =======================  ===============  ===========================
+scan_in   5 ns in, 0 ns            3 ns in, 0 ns    6.02 ns, scan_in[23]
+scan_out  5 ns out, 0 ns           3 ns out, 0 ns   5.49 ns, scan_out[25]
+========  =======================  ===============  ===========================
+
+The last 2 ns of each interface budget are therefore not covered by the
+sign-off. Both slacks exceed 2 ns, so the interface's budget is expected to
+hold, but the chain ports have not been timed with it. Hold is the same
+under both budgets, because both minimums are 0 ns. A chip team that uses
+more than 3 ns of a shift cycle outside the block must time the chain ports
+with its own budget.
 
 7 Sign-off
 ==========
@@ -485,19 +539,23 @@ Each level is signed off by the sign-off command, lane first, in both modes
 at the SS, TT and FF corners. The lane is signed off alone, with its own
 clock-domain crossings, port budgets and IR analysis. The top is signed off
 with the eight lanes read through their timing views, LEF and GDS, so no
-path inside a lane is timed again at the top. The results of run R19 are
+path inside a lane is timed again at the top. The results of run R24 are
 listed below.
 
-===========================  ==================  ==================
+===========================  ==================  ===========================
 Figure                       ctt_lane            ctt_top
-===========================  ==================  ==================
-checks passed                27                  30
-setup slack, func, SS        +40.9 ps            +9.1 ps
-hold slack, func, FF         +13.8 ps            +18.5 ps
-hold slack, shift, FF        +10.4 ps            +17.7 ps
+===========================  ==================  ===========================
+checks passed                28                  30                         
+setup slack, func, SS        +39.9 ps            +39.4 ps
+hold slack, func, FF         +11.6 ps            +5.4 ps
+hold slack, shift, FF        +8.5 ps             +3.1 ps
 static IR drop, worst rail   0.82%               1.82%
 DRC, router violations       0, 0                0, 0
-===========================  ==================  ==================
+===========================  ==================  ===========================
+
+Both levels ended in SIGNOFF PASS. The run renewed the sign-off record
+(``runs/signoff.csv``) with its figures, so its record check compared
+nothing, and a later run is compared with these figures.
 
 7.2 Flat cross-check
 --------------------
@@ -505,15 +563,19 @@ DRC, router violations       0, 0                0, 0
 The project's own timing scripts read the top flat, with the eight lane
 netlists and the lane parasitics under each lane instance, and repeat the
 lane's crossing exceptions under every lane. Flat timing and the clock
-targets are measured there, and their results of run R19 are listed below.
+targets of sections 3.2 to 3.4 are measured there. The flat timing of run
+R24 is listed below.
 
-========================  ==============================  ==============================  ===========
+========================  ==============================  ==============================  ======
 Flat top                  SS                              FF                              Result
-========================  ==============================  ==============================  ===========
-timing, func              setup -2.0 ps, hold +43.3 ps    setup +211.8 ps, hold +13.8 ps  miss at SS
-timing, shift             setup +347.8 ps, hold +29.6 ps  setup +472.9 ps, hold +10.4 ps  pass
-core_clk skew             106.5 ps                        61.4 ps                         miss at SS
-========================  ==============================  ==============================  ===========
+========================  ==============================  ==============================  ======
+timing, func              setup +30.1 ps, hold +41.7 ps   setup +224.7 ps, hold +5.4 ps   pass
+timing, shift             setup +350.0 ps, hold +25.8 ps  setup +473.0 ps, hold +3.1 ps   pass
+========================  ==============================  ==============================  ======
+
+Read flat, the vertex inputs into u_aligner count their budget from the mean
+arrival over every core_clk register, lanes included, and are the worst
+setup paths of the functional mode at both corners.
 
 7.3 Commands
 ------------
@@ -523,21 +585,25 @@ are run as below.
 
 ::
 
-    make signoff
-    make handoff
+    make signoff RUN=R24
+    make handoff RUN=R24
 
 ``make signoff`` builds both levels to GDS and their views, regenerates the
 supply feed points, runs the sign-off command at each level and then the own
-scripts. One level alone is signed off with ``make signoff-lane`` or
-``make signoff-top``, which run ``signoff run signoff/ctt_lane.toml`` and
-``signoff run signoff/ctt_top.toml``.
+scripts, and ends by copying the measured figures of the run into the
+hand-off folder. RUN names the run in the hand-off manifest. One level alone
+is signed off with ``make signoff-lane`` or ``make signoff-top``, which run
+``signoff run signoff/ctt_lane.toml`` and ``signoff run signoff/ctt_top.toml``.
 
 7.4 Hand-off views
 ------------------
 
 ``make handoff`` collects the views of each level in its own folder under
 ``build/handoff/``, as listed below, and a manifest with the size and
-SHA-256 of every file, the commit and the run name.
+SHA-256 of every file, the commit and the run name. The manifest of run R24
+lists 37 files, with the eight files of measured figures that ``make
+signoff`` copies into its ``figures`` folder (clock targets, deskew tables,
+hold cells and calibration latency).
 
 ======================================  =========================================
 View                                    Files
@@ -550,8 +616,13 @@ netlist                                 ``ctt_top.v``, ``ctt_lane.v``
 parasitics                              ``ctt_top.spef``, ``ctt_lane.spef``
 constraints                             the mode, crossing and reset constraints
                                         of each level, with the derates, port
-                                        loads and scan exceptions they read
+                                        loads and scan exceptions they read, the
+                                        SRAM derates and the lane exceptions for
+                                        the flat top
 ======================================  =========================================
+
+The constraints need one file that the hand-off does not contain
+(section 8.5).
 
 8 Known limits
 ==============
@@ -567,52 +638,123 @@ therefore estimates.
 8.2 Estimates
 -------------
 
-The power of section 2.3 is an estimate of run R19, with the activity of the
-workload bench and the specification's fixed SRAM powers. The IR drops rest
-on that power and on the bump positions of section 2.2.
+The power of section 2.3 is an estimate of run R24, with the activity of the
+workload bench and the specification's fixed SRAM powers. The activity comes
+from a simulation without cell delays, so glitch power is left out. The IR
+drops rest on that power and on the bump positions of section 2.2.
 
 8.3 Open items
 --------------
 
 .. pending: one row for each key of signoff/pending
 
-The items below stand open in the sign-off pending list, one row for each
-of its keys. Each misses a target on the signed-off layouts, and the
-sign-off command passes both levels with them.
+The sign-off pending list is empty at run R24, so no check of either level
+stands open. The review findings below are open in the design, and the
+chip team must keep to their workarounds.
 
-=================  ===========================================================================
-Key                Item
-=================  ===========================================================================
-gray_buses_rx      The block has eight Gray buses, all into core_clk, not the plan's sixteen.
-                   The write side never stalls, so the read pointer does not cross (the
-                   specification, section 4.1). All eight meet their targets (run R19).
-core_clk_skew      The core_clk skew over the flat block is 106.5 ps at SS against the
-                   specification's 100 ps (run R19). The latest pin is the clock of the outer
-                   calibration SRAM u_cal5 at 590.0 ps. An earlier SRAM clock costs setup on
-                   the calibration rows to the outer SRAMs (run R11).
-flat_setup         Flat timing misses setup by 2.0 ps at SS in the functional mode on two
-                   vertex inputs into u_aligner (run R19). Read flat, their budget counts from
-                   the mean arrival over every core_clk register, lanes included, which lies
-                   later than that of the top's own registers. The top's own sign-off meets the
-                   same budget by 9.1 ps.
-=================  ===========================================================================
+8.4 Review findings
+-------------------
 
-8.4 Views and checks
+The review of the buffer's pointer crossing left two findings open (the
+design review, section 4). Neither is fixed in the block, so the chip team
+must keep to the workaround given with each.
+
+DR-16 concerns a release delay above the legal range. When D - T_k lies
+between 56.75 and 57.45 cycles, a word can be replaced shortly before its
+capture, and a mix of new data bits with the old lap bit passes as good data
+with no fill error, so six crystals a crossing are fitted from wrong
+samples. The review's case is T = 19.9 with D = 77, three values above the
+top of the range at 74. The band is reached with D set above the range, with
+the reset value 64 when T_k lies between 6.56 and 7.27 cycles, or with a
+link that drifts early. The release delay must therefore be written from
+the range computed at bring-up (section 5.2) before any candidate is used,
+also after every core reset, which returns it to 64, and the range must be
+computed again after every link reset. Every link must stay locked to the
+bunch clock. A lane without fill errors is no proof that D is inside the
+range.
+
+DR-17 concerns a core reset that ends just after a vtx_bc0. The vtx_bc0 is
+then ignored (section 4.2), frames 0 and 1 wait at the head of every locked
+lane's buffer until the writer laps them, and ERRORS.fill_error is set for
+every locked lane although D is legal. After every core reset the chip team
+must therefore repeat steps 4 to 7 of section 5.1. The core reset returns
+CONTROL, RELEASE_DELAY and the thresholds to their reset values and keeps
+the SRAM contents. ERRORS must be cleared only once STATUS.counter_aligned is
+set, and a fill error raised before that is no sign of a link fault.
+
+8.5 Hand-off constraints
+------------------------
+
+``make handoff`` copies the constraint files of each level as they stand in
+the project. Each mode file reads its sibling files from its own folder, so
+the files of one level must stay together. The functional and shift files of
+both levels also read ``/opt/signoff/sdc.tcl``, a file that belongs to the
+sign-off command's installation and is not in the hand-off. As handed off,
+these files therefore stop with an error on any other machine.
+
+That file defines ``at_mean_arrival CLOCK``, which every budget of
+section 3.5 other than the link budgets uses as its reference, and the shift
+budgets of section 6 too. It returns ``-clock CLOCK -reference_pin PIN``,
+where PIN is the clock pin of the register whose propagated arrival lies
+nearest the mean arrival over the clock's registers. Where the clocks are
+not propagated when the constraints are read, it returns ``-clock CLOCK``
+alone and the budgets count from the ideal clock edge. The file propagates
+them itself when ``::clock_tree_built`` is set to 1, as the block's own
+timing sessions do. The chip team must do one of the following.
+
+* Provide a file at that path, or change the ``source`` line to a file of
+  its own, that defines ``at_mean_arrival`` with the same result.
+* Remove the ``source`` line, replace each ``at_mean_arrival`` reference by
+  ``-clock CLOCK``, and move every budget by the mean arrival of its clock.
+  An input delay, maximum and minimum alike, grows by the mean arrival, and
+  an output delay shrinks by it.
+
+The mean clock arrivals at the registers that the sign-off of run R24 read
+are listed below.
+
+========  ========  =====  ===========  ===========  ===========
+Level     Clock     Mode   SS           TT           FF
+========  ========  =====  ===========  ===========  ===========
+ctt_top   core_clk  func   455.8 ps     342.7 ps     278.4 ps
+ctt_top   pclk      func   200.0 ps     151.3 ps     122.8 ps
+ctt_top   scan_clk  shift  694.7 ps     532.4 ps     439.3 ps
+ctt_lane  core_clk  func   211.3 ps     154.0 ps     122.0 ps
+ctt_lane  scan_clk  shift  218.9 ps     159.3 ps     125.9 ps
+========  ========  =====  ===========  ===========  ===========
+
+The port drivers and loads of the constraints are the block's own
+assumptions, and the chip team replaces them with its own. The timing views
+of section 7.4 need none of these files.
+
+8.6 Views and checks
 --------------------
 
 The points below limit what the hand-off views and the sign-off cover.
 
-* The block's LEF abstract of run R19 obstructs M1 to M9 over the whole
-  outline, the keep-out included, so the abstract does not show the
-  keep-out as free.
+* The block's LEF abstract of run R24 obstructs M1 to M9, and the threshold
+  implant layers, over the whole outline, the keep-out included. A placer or
+  checker that reads it therefore sees the PLL overlap the block. Before the
+  PLL is placed, the chip team must cut the keep-out box of section 1.3 out
+  of the obstructions on M1 to M4 and the implant layers in its own copy of
+  the abstract, or waive the overlap for that box alone, and then check the
+  PLL against the block's GDS, where the box holds no cell and no signal
+  wire.
 * The timing views of both levels are extracted models. Their extraction
-  leaves out the exceptions written with ``-through`` or ``-to`` (run R19),
+  leaves out the exceptions written with ``-through`` or ``-to`` (run R24),
   so the views can be tighter than the layout.
-* The mode constraints take their port references from a helper of the
-  sign-off command, which the hand-off views do not contain.
-* The interface specification gives the scan ports 5 ns in and out in shift
-  mode, and the block was signed off with 3 ns.
+* The chain ports were signed off with 3 ns in and out, not with the
+  interface specification's 5 ns (section 6).
+* DRC ran the kit's deck on a sample of windows, 331 of the block's 1,652
+  and 36 of the lane's 104 in run R24, and markers of the rules that stock
+  blocks break too are not judged. The SRAMs are black boxes in DRC and LVS.
+  The kit has no LVS deck, so the GDS's metal and vias were traced to the
+  cells' pins and no device was extracted.
+* The check of the netlists against the RTL compares the functional mode
+  only (scan_en at 0) and is not a full proof. In run R24, 320 of 26,959
+  compare points at the top and 927 of 25,243 in the lane rest on 20,000
+  random cycles.
 * The sign-off command judged the antenna and fault checks not applicable
-  at both levels in run R19. Capture is not a signed-off mode, and no test
-  patterns were made.
+  at both levels in run R24, because the kit has no antenna rules and no
+  fault is listed. Capture is not a signed-off mode, and no test patterns
+  were made.
 * The shift simulation runs the netlists without delays.

@@ -45,6 +45,9 @@ R20  ctt_top   sign-off      ce4e382, lane of R21               0         0     
 R21  ctt_lane  sign-off      ce4e382                            0         0         +8.5       0                0    5,735.3     r20_top_clocks_hold.rst
 R22  ctt_lane  sign-off      53fe8cf, empty build folder        0         0         +8.5       0                0    5,735.3     r22_closing.rst
 R22  ctt_top   sign-off      53fe8cf, empty build folder        0         0         +3.1       n/a              0    7,345.3     r22_closing.rst
+R23  ctt_lane  sign-off      c35d40c, empty build folder        0         0         +8.5       0                0    5,735.3     r24_closing.rst
+R24  ctt_lane  sign-off      401660e, empty build folder        0         0         +8.5       0                0    5,735.3     r24_closing.rst
+R24  ctt_top   sign-off      401660e, empty build folder        0         0         +3.1       n/a              0    7,345.3     r24_closing.rst
 ===  ========  ============  =================================  ========  ========  =========  ===============  ===  ==========  ==========================
 
 R01 compared three values of SAMPLES at synthesis, whose own estimate of the
@@ -65,3 +68,6 @@ R20's route row is R20f and its sign-off row is R20h, read by the timing and
 electrical groups of the sign-off command alone. R21 ran in a second
 checkout with the flow changes that were then committed as e69b809 and
 ce4e382, and the project's build reproduced its netlist exactly.
+
+R23 failed the lane's netlist simulation on one case and was stopped during
+the top's sign-off, so it has no top row.
