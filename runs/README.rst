@@ -48,6 +48,8 @@ R22  ctt_top   sign-off      53fe8cf, empty build folder        0         0     
 R23  ctt_lane  sign-off      c35d40c, empty build folder        0         0         +8.5       0                0    5,735.3     r24_closing.rst
 R24  ctt_lane  sign-off      401660e, empty build folder        0         0         +8.5       0                0    5,735.3     r24_closing.rst
 R24  ctt_top   sign-off      401660e, empty build folder        0         0         +3.1       n/a              0    7,345.3     r24_closing.rst
+R25  ctt_lane  release       dbb68e4, empty build folder        0         0         +8.5       0                0    5,735.3     r25_release.rst
+R25  ctt_top   release       dbb68e4, empty build folder        0         0         +3.1       n/a              0    7,345.3     r25_release.rst
 ===  ========  ============  =================================  ========  ========  =========  ===============  ===  ==========  ==========================
 
 R01 compared three values of SAMPLES at synthesis, whose own estimate of the
