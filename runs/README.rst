@@ -50,6 +50,8 @@ R24  ctt_lane  sign-off      401660e, empty build folder        0         0     
 R24  ctt_top   sign-off      401660e, empty build folder        0         0         +3.1       n/a              0    7,345.3     r24_closing.rst
 R25  ctt_lane  release       dbb68e4, empty build folder        0         0         +8.5       0                0    5,735.3     r25_release.rst
 R25  ctt_top   release       dbb68e4, empty build folder        0         0         +3.1       n/a              0    7,345.3     r25_release.rst
+R26  ctt_lane  sign-off      c72bb05, empty build folder        0         0         +8.5       0                0    5,735.3     r26_rebuild.rst
+R26  ctt_top   sign-off      c72bb05, empty build folder        0         0         +3.1       n/a              0    7,345.3     r26_rebuild.rst
 ===  ========  ============  =================================  ========  ========  =========  ===============  ===  ==========  ==========================
 
 R01 compared three values of SAMPLES at synthesis, whose own estimate of the
