@@ -17,7 +17,7 @@ CHECK_DIR := build/checks
 comma     := ,
 
 .PHONY: help test model model-test cases bench coverage mutants \
-        ci-mutants ci-flow ci-early ci-floorplan ci-sim scan-hunt \
+        ci-function ci-layout ci-mutants ci-flow ci-early ci-floorplan ci-sim scan-hunt \
         feeds handoff handoff-figures signoff signoff-lane signoff-top picture
 
 help:
@@ -46,7 +46,11 @@ cases:
 # Each call of the sign-off command empties its output folder, so every
 # level and group gets a folder of its own.
 # $(1) level, $(2) checks, $(3) folder name
-signoff_only = $(SIGNOFF) run signoff/$(1).toml --only $(2) --out $(CHECK_DIR)/$(3)
+signoff_only = $(SIGNOFF) run signoff/$(1).toml $(signoff_jobs) --only $(2) --out $(CHECK_DIR)/$(3)
+
+# Cores that the sign-off command may use; empty means all of them.
+SIGNOFF_JOBS ?=
+signoff_jobs  = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 bench:
 	$(call signoff_only,ctt_lane,lock$(comma)design$(comma)bench,ctt_lane-bench)
@@ -154,16 +158,31 @@ picture: final-top
 # ============================================================================
 # The README's test command. Every step fails on its own error: a check that
 # can't run is a failure.
-test: model-test bench coverage ci-mutants ci-flow ci-early ci-floorplan ci-sim
+# CI's checks run as two sequences side by side, each in its own order and
+# on its own pinned share of the 15 cores: the function checks (model tests,
+# the sign-off command's lock, design, bench, coverage and mutants) on
+# CI_FUNCTION_JOBS cores, and the layout and simulation checks on THREADS.
+# Neither sequence reads what the other writes. Each sequence's output is
+# printed whole when it ends, and make warns that -j1 is forced in each.
+CI_FUNCTION_JOBS ?= 7
+
+test:
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-function ci-layout
 	@echo "CI: all checks passed"
+
+ci-function:
+	$(MAKE) --no-print-directory -j1 model-test bench coverage ci-mutants SIGNOFF_JOBS=$(CI_FUNCTION_JOBS)
+
+ci-layout:
+	$(MAKE) --no-print-directory -j1 ci-flow ci-early ci-floorplan ci-sim SIGNOFF_JOBS=$(THREADS)
 
 ci-mutants: mutants
 
 ci-flow: place-lane equiv-lane equiv-lane-bad place-top
 
 ci-early: place-lane place-top
-	$(SIGNOFF) run signoff/ctt_lane.toml --early build/ctt_lane/3_place.def --out $(CHECK_DIR)/ctt_lane-early
-	$(SIGNOFF) run signoff/ctt_top.toml --early build/ctt_top/3_place.def --out $(CHECK_DIR)/ctt_top-early
+	$(SIGNOFF) run signoff/ctt_lane.toml $(signoff_jobs) --early build/ctt_lane/3_place.def --out $(CHECK_DIR)/ctt_lane-early
+	$(SIGNOFF) run signoff/ctt_top.toml $(signoff_jobs) --early build/ctt_top/3_place.def --out $(CHECK_DIR)/ctt_top-early
 
 ci-floorplan: check-floorplan-lane check-floorplan-top check-floorplan-bad
 
