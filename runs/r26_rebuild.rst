@@ -44,4 +44,11 @@ A clean-clone run of ``.ci/run`` at c72bb05 on the same machine, just before
 R26 and with nothing else running, passed in 1,344 s (22.4 min), against
 1,083 s for the same commit's landing. It is above the 20 minutes that the
 requirements aim at. The landing's per-step times were not kept, so which
-steps grew was not measured; in this run the top's mutants check took 409 s.
+steps grew was not measured; in this run the top's mutants check took 409 s
+and spent its last two minutes on a few long proofs while the layout checks
+waited behind it. Commit 6b43d87 runs the function checks (7 cores) and the
+layout and simulation checks (8 cores) as two sequences side by side, and a
+clean-clone run of ``.ci/run`` at 6b43d87 on the same machine, with nothing
+else running, passed in 964 s (16.1 min). Its mutants checks gave the same
+results as R26's whole runs (top: all 30 of 30, control 17 of 20 with 3
+proved equivalent), the top's taking 596 s on 7 cores.
