@@ -16,6 +16,7 @@ from ctt_model import (BlockConfig, BlockModel, LaneModel, LinkFrame,
                        pack_cal_row, pack_exp_row, parse_frame,
                        recip_mantissa, seeds, split_words, tower_crystal,
                        unpack_cal_row, unpack_exp_row, write_step)
+from ctt_model import link
 from ctt_model.top import seed_key
 
 
@@ -503,7 +504,7 @@ def test_link_lock_loss():
     frames[6].bad_sync = True
     frames[7].bad_sync = True
     assert pattern(link_crossings(frames, 2, read_lag=6)) == "..GGGG....GG"
-    assert pattern(link_crossings(frames, 2, read_lag=55)) == "..GGG.....GG"
+    assert pattern(link_crossings(frames, 2, read_lag=54)) == "..GGG.....GG"
     assert pattern(link_crossings(frames, 2)) == "..GGG?....GG"
 
 
@@ -517,8 +518,95 @@ def test_link_reset():
     frames = frames_for(12)
     frames[6].reset_before = True
     assert pattern(link_crossings(frames, 2, read_lag=6)) == "..GG?...GGGG"
-    assert pattern(link_crossings(frames, 2, read_lag=55)) == "..G.....GGGG"
+    assert pattern(link_crossings(frames, 2, read_lag=54)) == "..G.....GGGG"
     assert pattern(link_crossings(frames, 2, read_lag=30)) == "..GG....GGGG"
+
+
+def test_link_replaced_word():
+    frames = frames_for(8)
+    assert pattern(link_crossings(frames, 2, read_lag=54.5)) == "..GGGGGG"
+    assert pattern(link_crossings(frames, 2, read_lag=55)) == "..??????"
+    assert pattern(link_crossings(frames, 2, read_lag=55.7)) == "........"
+    assert pattern(link_crossings(frames, 2, read_lag=57.1)) == "........"
+    assert all(r.samples == [0] * 25 for r in link_crossings(frames, 2, read_lag=56))
+
+
+# ----------------------------------------------------------------------------
+# Replaced-word check against the buffer timing
+# ----------------------------------------------------------------------------
+# Times in core cycles from edge V + 28X. Stream word m is written with its
+# Gray pointer at T + 1.75(m + 1), and the change reaches the first
+# synchronizer stage OFFSET later. A change within WINDOW of an edge may be
+# taken there or one edge later. The check fires if word 32 has passed the
+# first stage by edge R + 3, so that the read side sees it after R + 4.
+WINDOW = Fraction(1, 50)
+
+
+def first_stage_edges(arrival):
+    edge = arrival.__floor__() + 1
+    edges = {edge}
+    if arrival - (edge - 1) < WINDOW:
+        edges.add(edge - 1)
+    if edge - arrival < WINDOW:
+        edges.add(edge + 1)
+    return edges
+
+
+def replaced_fires(arrival_t, delay, offset):
+    arrival = arrival_t + Fraction(7, 4) * 33 + offset
+    return {edge <= delay + 3 for edge in first_stage_edges(arrival)}
+
+
+def capture_margin(arrival_t, delay):
+    return min(arrival_t + Fraction(7, 4) * (n + 33) - (delay + (7 * n) // 4 + 1)
+               for n in range(16))
+
+
+def sweep():
+    low, high = (Fraction(x).limit_denominator(1000) for x in link.CROSSING_OFFSET)
+    offsets = [low + (high - low) * k / 43 for k in range(44)]
+    for step in range(64):
+        arrival_t = 20 + Fraction(step, 64)
+        for delay in range(70, 82):
+            for offset in offsets:
+                yield arrival_t, delay, offset
+
+
+def test_replaced_fires_below_one_cycle_of_margin():
+    for arrival_t, delay, offset in sweep():
+        if capture_margin(arrival_t, delay) < 1:
+            assert replaced_fires(arrival_t, delay, offset) == {True}, (arrival_t, delay, offset)
+
+
+def test_replaced_never_fires_in_legal_range():
+    for arrival_t, delay, offset in sweep():
+        if delay <= arrival_t.__floor__() + link.READ_LAG_MAX:
+            assert replaced_fires(arrival_t, delay, offset) == {False}, (arrival_t, delay, offset)
+
+
+def test_replaced_threshold_matches_model():
+    for arrival_t, delay, offset in sweep():
+        lag = delay - arrival_t
+        fires = replaced_fires(arrival_t, delay, offset)
+        if lag > link.REPLACED_LAG + offset + WINDOW:
+            assert fires == {True}
+        elif lag < link.REPLACED_LAG + offset - WINDOW:
+            assert fires == {False}
+
+
+def test_replaced_fires_at_old_top_of_range():
+    # D = floor(T) + 55 was legal in release 1.0 and can fire here
+    assert True in replaced_fires(Fraction(201, 10), 75, Fraction(0))
+
+
+def test_no_pointer_rule_separates():
+    # The same pointer arrivals for a legal and an unsafe delay
+    legal = (Fraction(20), 75, Fraction(0))
+    unsafe = (Fraction(1924, 100), 75, Fraction(76, 100))
+    assert capture_margin(*legal[:2]) >= Fraction(7, 4)
+    assert capture_margin(*unsafe[:2]) < 1
+    assert legal[0] + legal[2] == unsafe[0] + unsafe[2]
+    assert link.CROSSING_OFFSET[1] >= 0.76
 
 
 def test_link_crossing_field_two_ahead():

@@ -14,9 +14,15 @@ LinkCrossing = namedtuple("LinkCrossing", "crossing good samples")
 # Read side timing in core cycles
 WORD_TIME    = config.CROSSING_CYCLES / config.RX_WORDS_PER_CROSSING
 READ_LAG_MIN = 6
-READ_LAG_MAX = 55
+READ_LAG_MAX = 54
 SEEN_LATENCY = (2, 8)
 HEAD_LATENCY = (3, 5)
+
+# A crossing is a fill error when stream word 32, which replaces its word 0,
+# is seen through the synchronizer by R+4. That happens for D - T above
+# REPLACED_LAG plus the crossing's offset, which lies in CROSSING_OFFSET.
+REPLACED_LAG    = 54.75
+CROSSING_OFFSET = (-0.2, 0.875)
 
 # Frame lock states
 HUNT    = 0
@@ -260,6 +266,16 @@ def _read(chunks, events, count, tower, first_crossing, lag, visible,
     return results
 
 
+def replaced_check(read_lag):
+    """'never', 'some' or 'always': whether the crossing's fill error for
+    a replaced word 0 fires at this D - T, over the crossing offsets."""
+    if read_lag > REPLACED_LAG + CROSSING_OFFSET[1]:
+        return "always"
+    if read_lag > REPLACED_LAG + CROSSING_OFFSET[0]:
+        return "some"
+    return "never"
+
+
 def link_crossings(frames, tower, first_crossing=0, read_lag=None,
                    seen_latency=SEEN_LATENCY):
     """Good flag and samples of every crossing of one lane.
@@ -279,7 +295,11 @@ def link_crossings(frames, tower, first_crossing=0, read_lag=None,
     * The release delay is legal, so the 16 reads of a frame never
       underflow and the buffer never overflows.  A frame with dropped words
       is read whole (at the low end of the range its read could underflow
-      instead, which ends that crossing as bad all the same).
+      instead, which ends that crossing as bad all the same).  Above the
+      range, from read_lag = REPLACED_LAG + CROSSING_OFFSET[0], the lane
+      takes a fill error in every crossing once the replacement of word 0
+      is seen, and above REPLACED_LAG + CROSSING_OFFSET[1] it always does,
+      so no crossing is good.
     * A frame is at the head 3 to 5 cycles after its word 0 arrives, and
       discarding while out keeps pace with the writer.
     * reset_before on frame k holds the receiver in reset for the whole of
@@ -306,11 +326,19 @@ def link_crossings(frames, tower, first_crossing=0, read_lag=None,
     last = _read(chunks, events, count, tower, first_crossing, lag_low,
                  HEAD_LATENCY[1], seen_latency[1])
 
+    # Replacement of word 0 seen by R+4: never, for some offsets, or always
+    replaced = replaced_check(lag_high)
+
     results = []
     for i in range(count):
         crossing = (first_crossing + i) % config.ORBIT
         good, samples = last[i]
-        if first[i] != last[i]:
+        if replaced == "always" and good is not False:
+            good = False
+            samples = [0] * config.CRYSTALS
+            results.append(LinkCrossing(crossing, good, samples))
+            continue
+        if first[i] != last[i] or (replaced == "some" and good):
             good = None
             if not first[i][0]:
                 samples = last[i][1]
