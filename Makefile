@@ -12,6 +12,7 @@ include tools/flow.mk
 include tools/equiv.mk
 include tools/sim.mk
 include scripts/timing.mk
+include eco/eco.mk
 
 CHECK_DIR := build/checks
 comma     := ,
