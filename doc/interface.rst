@@ -128,8 +128,8 @@ period (535 ps) for its share of every path and leave the rest to the lane.
 | aln_aligned        | out  | 1      | core_clk  | inner  | out 535, 0 ps    | lane ALIGNED for the crossing  |
 |                    |      |        |           |        |                  | being read                     |
 +--------------------+------+--------+-----------+--------+------------------+--------------------------------+
-| aln_fill_error     | out  | 1      | core_clk  | inner  | out 535, 0 ps    | pulse, true overwrite or       |
-|                    |      |        |           |        |                  | underflow                      |
+| aln_fill_error     | out  | 1      | core_clk  | inner  | out 535, 0 ps    | pulse, true overwrite,         |
+|                    |      |        |           |        |                  | underflow or replaced word 0   |
 +--------------------+------+--------+-----------+--------+------------------+--------------------------------+
 | cal_valid          | in   | 1      | core_clk  | inner  | in 535, 0 ps     | calibration row valid          |
 +--------------------+------+--------+-----------+--------+------------------+--------------------------------+
@@ -181,11 +181,14 @@ writes.
 
 T_k is the time in core cycles from edge V + 28X, the start of crossing X, to
 the rx_clk edge at which lane k's input register samples word 0 of frame X.
-RELEASE_DELAY must satisfy ``ceil(max T_k) + 6 <= D <= floor(min T_k) + 55``,
+RELEASE_DELAY must satisfy ``ceil(max T_k) + 6 <= D <= floor(min T_k) + 54``,
 which section 4.4 of the Yaounde-CTT block specification derives. Inside that
 range lanes offset by 0 to 24 words at any phases give the same output at one
-latency. Above it a lane raises a fill error on a true overwrite. Below it a
-lane finds its frame at the head too late at every release and stays out.
+latency. Above it a lane may raise a fill error in every crossing, and always
+does where a word could be captured less than one cycle before the writer
+replaces it. Below it a lane finds its frame at the head too late at every
+release and stays out. Release 1.0 allowed one more value at the top, which
+release 1.1 gives up for the replaced-word check.
 
 4.2 Vertex ports
 ----------------
@@ -237,7 +240,8 @@ which a register outside samples it.
 | calibration to result  | cal_valid sampled at E gives fit_valid and the result at edge E + 26. The top    |
 |                        | drives step i at edge R + 28 + i, so result i is at R + 54 + i.                  |
 +------------------------+----------------------------------------------------------------------------------+
-| fill error             | aln_fill_error is a one-cycle pulse for each offending pop                       |
+| fill error             | aln_fill_error is a one-cycle pulse for each offending pop, and at edge R + 6    |
+|                        | for a replaced word 0                                                            |
 +------------------------+----------------------------------------------------------------------------------+
 | frame status           | sts_frame_error and sts_crc_error pulse once for the crossing, at an edge from R |
 |                        | + 27 to R + 30                                                                   |
@@ -356,7 +360,8 @@ The register fields are listed below.
 +-----------------+----------+------------------+-----------------------------------------------------------------+
 | ERRORS          | [2]      | vertex_missing   | a crossing had no vertex word                                   |
 +-----------------+----------+------------------+-----------------------------------------------------------------+
-| ERRORS          | [15:8]   | fill_error       | bit 8 + k, lane k fill error                                    |
+| ERRORS          | [15:8]   | fill_error       | bit 8 + k, lane k fill error, recorded once the crossing        |
+|                 |          |                  | counter is aligned                                              |
 +-----------------+----------+------------------+-----------------------------------------------------------------+
 | ERRORS          | [23:16]  | frame_error      | bit 16 + k, lane k frame not good while aligned                 |
 +-----------------+----------+------------------+-----------------------------------------------------------------+

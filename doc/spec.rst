@@ -204,13 +204,21 @@ overwrites are found on the read side from the lap bit, so the write side needs
 no copy of the read pointer, and the read pointer does not cross. Each lane
 therefore has one Gray bus, and the block eight.
 
-A fill error is raised on a true overwrite only. When the read side pops an
-entry whose lap bit differs from bit 5 of the read pointer, the writer has
-passed the reader, and ``aln_fill_error`` pulses. A read strobe with the buffer
-empty is an underflow, which also pulses ``aln_fill_error`` and pops nothing.
-No error comes from a delayed view of the other pointer, which at 24 words of
-lane skew could show the buffer full without any loss, because the earliest
-lane then holds about 28 of its 32 entries at release.
+A fill error is raised on a true overwrite, on an underflow and on a replaced
+word 0. When the read side pops an entry whose lap bit differs from bit 5 of
+the read pointer, the writer has passed the reader, and ``aln_fill_error``
+pulses. A read strobe with the buffer empty is an underflow, which also pulses
+``aln_fill_error`` and pops nothing.
+
+The lap bit misses a word that is captured while the writer replaces it,
+because the storage read has no hold check and new data can be taken with
+the old lap bit. The read side therefore checks every crossing that it reads
+in the cycle after edge R + 4, when words 0 to 2 have been popped. If the
+synchronized write pointer is 30 or more entries ahead of the read pointer,
+stream word 32, which replaces word 0, has already been written, and
+``aln_fill_error`` pulses. Section 4.4 derives the rule. Inside the legal
+range the check never fires, so a delayed view of the write pointer raises no
+error there.
 
 4.2 Crossing counter and vtx_bc0
 --------------------------------
@@ -221,6 +229,13 @@ samples ``vtx_valid`` = 1 and ``vtx_bc0`` = 1 after a core reset. Crossing X
 In the cycle after edge V + 28X + p the counter holds number X mod 3564 and
 phase p, with p from 0 to 27. Until V the counter is not aligned, nothing is
 released and STATUS bit 16 reads 0.
+
+Lane fill errors are recorded in ERRORS.fill_error only from V on. Before V a
+lane that is OUT keeps word 0 of frames 0 and 1 at its head, because
+``aln_crossing`` holds its reset value 3563. A core reset that ends just after
+a ``vtx_bc0`` misses that vtx_bc0, so V comes one orbit later, and the writer
+laps the waiting frames long before. The lane then discards them with a fill
+error that concerns no released crossing.
 
 The counter then runs free. A later ``vtx_bc0`` sampled with ``vtx_valid`` at
 an edge other than V + 28 * 3564 * k sets ERRORS.bc0_mismatch and changes
@@ -263,7 +278,7 @@ rx_clk edge at which lane k's rx input register samples word 0 of frame X. It
 is the same for every X in steady state. The release delay must satisfy the
 range below.
 
-``ceil(max T_k) + 6  <=  D  <=  floor(min T_k) + 55``
+``ceil(max T_k) + 6  <=  D  <=  floor(min T_k) + 54``
 
 The lower bound follows from the write path. Word 0 is sampled at T and written,
 together with the Gray copy of the write pointer, at the next rx edge T + 1.75.
@@ -274,20 +289,49 @@ head register at release when R >= T + 5. One more cycle covers a first
 synchronizer stage that resolves late, which gives ``ceil(T) + 6`` for the
 latest lane.
 
-The upper bound follows from the buffer depth. Stream word n after word 0 of
-frame X is popped by the strobe sampled at R + floor(7n/4) and is captured from
-storage at the next edge. The writer replaces that entry with word n + 32 at
-T + 1.75 + 1.75(n + 32). The capture must come at least one core cycle before
-the replacement, because the storage read has no hold check. This gives
-R + floor(7n/4) + 2 <= T + 57.75 + 1.75n, which is tightest when n is a
-multiple of 4 and gives R <= T + 55.75. The bound ``floor(T) + 55`` meets it at
-every phase. The range assumes the lane pipeline described here, which the
-RTL keeps.
+The upper bound follows from the buffer depth and the replaced-word check.
+Stream word n after word 0 of frame X is popped by the strobe sampled at
+R + floor(7n/4) and is captured from storage at the next edge. The writer
+replaces that entry with word n + 32 at T + 1.75 + 1.75(n + 32). The capture
+must come at least one core cycle before the replacement, because the storage
+read has no hold check. This gives R + floor(7n/4) + 2 <= T + 57.75 + 1.75n,
+which is tightest when n is a multiple of 4. A delay with R - T above 55.75 is
+therefore unsafe, and every crossing read with it must end with a fill error.
+
+The check of section 4.1 sees word 32 through the synchronizer. Word 32 is
+written with its Gray pointer at T + 57.75, and the change reaches the first
+synchronizer stage an offset d later. The offset adds the rx clock arrival at
+the pointer register less that at the link capture register (80 ps at most,
+the rx skew), the Gray bit's delay with the flop's setup (600 ps at most,
+section 10) and the core clock arrival at the vertex register less that at
+the first stage (100 ps at most, the core skew), so d lies between -0.20 and
++0.875 core cycles. The first stage takes the change at the first edge after
+it, or one edge later if the change falls inside its setup and hold window,
+and the read side sees it one cycle after the second stage takes it. The check
+fires when the first stage took the change by edge R + 3, which means
+R - T > 54.75 + d. It never fires below R - T = 54.55 and always fires above
+55.625, so every unsafe delay ends with a fill error.
+
+No check of the synchronized pointer can keep the bound ``floor(min T_k) + 55``
+of release 1.0, which lets R - T reach 55. The read side sees only T + d, and
+d spans 1.075 cycles, more than the 0.75 cycles between R - T = 55 and the
+unsafe 55.75. T = 20.0 and T = 19.24, both with D = 75, give the same pointer
+arrivals at d = 0 and d = 0.76, but capture margins of 1.75 and 0.99 cycles.
+The check is therefore set on the safe side, and the upper bound is
+``floor(min T_k) + 54``, which keeps R - T at least 0.55 cycles below the
+check's lowest threshold. The range assumes the lane pipeline described here,
+which the RTL keeps. The reference model's tests step these timings at 64
+phases of T and 44 offsets.
 
 With lanes offset by 24 words (42 core cycles) and up to one rx period of
-phase between them, the range is about five values wide, so D is set from
+phase between them, the range is at least four values wide, so D is set from
 the measured T_k. The register accepts 32 to 511, and the block must work over
 the whole legal range.
+
+A link reset moves T_k by up to one rx period. If D then lies above the new
+range, the lane takes a fill error in every crossing it reads, and below it
+the lane stays OUT. Neither passes a frame as good, and D must be set again
+from the measured T_k.
 
 4.5 Read pacing
 ---------------
