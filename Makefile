@@ -17,7 +17,7 @@ include eco/eco.mk
 CHECK_DIR := build/checks
 comma     := ,
 
-.PHONY: help test model model-test cases bench coverage mutants \
+.PHONY: help test model model-test cases bench coverage mutants bench-eco1 coverage-eco1 mutants-eco1 \
         ci-function ci-layout ci-mutants ci-flow ci-early ci-floorplan ci-sim scan-hunt \
         feeds handoff handoff-figures signoff signoff-lane signoff-top picture
 
@@ -65,6 +65,19 @@ mutants:
 	$(call signoff_only,ctt_lane,mutants,ctt_lane-mutants)
 	$(call signoff_only,ctt_top,mutants,ctt_top-mutants)
 
+# The same checks of ECO 1, on the patched copy of the sources
+bench-eco1: eco-src
+	$(call signoff_only,ctt_lane_eco1,lock$(comma)design$(comma)bench,ctt_lane_eco1-bench)
+	$(call signoff_only,ctt_top_eco1,lock$(comma)design$(comma)bench,ctt_top_eco1-bench)
+
+coverage-eco1: eco-src
+	$(call signoff_only,ctt_lane_eco1,coverage,ctt_lane_eco1-coverage)
+	$(call signoff_only,ctt_top_eco1,coverage,ctt_top_eco1-coverage)
+
+mutants-eco1: eco-src
+	$(call signoff_only,ctt_lane_eco1,mutants,ctt_lane_eco1-mutants)
+	$(call signoff_only,ctt_top_eco1,mutants,ctt_top_eco1-mutants)
+
 
 # ============================================================================
 # Hand-off and sign-off
@@ -91,7 +104,15 @@ define handoff_level
 	mv $(HANDOFF_DIR)/$(1)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
 	cp constraints/$(1).*.sdc constraints/ocv.sdc constraints/ports.sdc constraints/scan_func.sdc \
 	    $(HANDOFF_DIR)/$(1)/
+	$(if $(HANDOFF_GDS_EPOCH),$(PYTHON) scripts/gds_records.py stamp --epoch $(HANDOFF_GDS_EPOCH) \
+	    $(HANDOFF_DIR)/$(1)/$(1).gds)
 endef
+
+# The GDS writer dates the library and every cell with the time of writing,
+# so two builds of one layout give two checksums. HANDOFF_GDS_EPOCH (seconds
+# since 1970, such as 0) sets those dates in the hand-off copies to one fixed
+# time, and the GDS under build/ keeps its own.
+HANDOFF_GDS_EPOCH ?=
 
 # RUN names the run that the views come from, as runs/README.rst lists it
 RUN ?=
@@ -107,11 +128,11 @@ handoff: views-lane views-top
 	cp constraints/macros.sdc $(HANDOFF_DIR)/ctt_top/
 	$(PYTHON) scripts/handoff_manifest.py --run "$(RUN)" $(addprefix --expect ,$(HANDOFF_EXPECT)) $(HANDOFF_DIR)
 
-# The measured figures of a sign-off run join the hand-off views
+# The measured figures of a sign-off run join the hand-off views. The hold
+# reports carry timing.mk's tag, which follows HOLD_RUN and not RUN.
 HANDOFF_FIGURES := build/timing/clock_targets/ctt_top_SS.log build/timing/clock_targets/ctt_top_FF.log \
                    build/sim/deskew/deskew.rst build/sim/deskew_final/deskew.rst \
-                   build/timing/hold/ctt_top_$(shell echo '$(RUN)' | tr A-Z a-z).rst \
-                   build/timing/hold/ctt_lane_$(shell echo '$(RUN)' | tr A-Z a-z).rst
+                   build/timing/hold/ctt_top_$(hold_tag).rst build/timing/hold/ctt_lane_$(hold_tag).rst
 
 handoff-figures: handoff
 	mkdir -p $(HANDOFF_DIR)/figures
@@ -120,6 +141,63 @@ handoff-figures: handoff
 	    grep -h "FIGURE cal_latency_cycles" build/sim/cal_latency/$$run/*.log > $(HANDOFF_DIR)/figures/cal_latency_$$run.txt || exit 1; \
 	done
 	$(PYTHON) scripts/handoff_manifest.py --run "$(RUN)" $(addprefix --expect ,$(HANDOFF_EXPECT)) $(HANDOFF_DIR)
+
+# ============================================================================
+# Hand-off records and GDS comparison
+# ============================================================================
+# A release build's hand-off folder is kept as a run record in runs/, and a
+# rebuild's folder is compared with it file by file.
+HANDOFF_FROM   ?= $(HANDOFF_DIR)
+HANDOFF_RECORD ?=
+HANDOFF_BAD    ?= $(CHECK_DIR)/handoff-bad
+
+.PHONY: handoff-record handoff-compare handoff-compare-bad gds-xor gds-xor-bad gds-stamp
+
+handoff-record:
+	$(PYTHON) scripts/handoff_record.py write $(HANDOFF_FROM) $(if $(HANDOFF_RECORD),--record $(HANDOFF_RECORD)) \
+	    --command "make handoff-record HANDOFF_FROM=$(HANDOFF_FROM)"
+
+handoff-compare:
+	$(PYTHON) scripts/handoff_record.py compare $(HANDOFF_FROM) --record "$(HANDOFF_RECORD)"
+
+# The copy links every file of the folder but one SDC, which gets a line
+# more, so the compare must fail on that file alone.
+handoff-compare-bad:
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	cp -rs $(abspath $(HANDOFF_FROM))/. $(HANDOFF_BAD)/
+	rm $(HANDOFF_BAD)/ctt_lane/ports.sdc
+	cp $(HANDOFF_FROM)/ctt_lane/ports.sdc $(HANDOFF_BAD)/ctt_lane/ports.sdc
+	echo "set_load 0 [all_outputs]" >> $(HANDOFF_BAD)/ctt_lane/ports.sdc
+	$(PYTHON) scripts/handoff_record.py compare $(HANDOFF_BAD) --record "$(HANDOFF_RECORD)" \
+	    > $(HANDOFF_BAD).log; status=$$?; cat $(HANDOFF_BAD).log; test $$status -ne 0
+	grep -q "^CHANGED  ctt_lane/ports.sdc" $(HANDOFF_BAD).log
+	test $$(grep -c -E "^(CHANGED|MISSING|EXTRA) " $(HANDOFF_BAD).log) -eq 1
+
+# The XOR reads the layouts with KLayout's Python module
+GDS_PYTHON  ?= $(or $(PYTHON_EXE),$(PYTHON))
+GDS_FIRST   ?=
+GDS_SECOND  ?=
+GDS_BAD_DIR ?= $(CHECK_DIR)/gds-bad
+
+gds-xor:
+	$(GDS_PYTHON) scripts/gds_xor.py "$(GDS_FIRST)" "$(GDS_SECOND)"
+
+# The lane's GDS against a copy with one M2 shape moved by 0.1 um
+gds-xor-bad:
+	mkdir -p $(GDS_BAD_DIR)
+	$(GDS_PYTHON) scripts/gds_bad_copy.py $(LANE_FINAL)/ctt_lane.gds $(GDS_BAD_DIR)/ctt_lane_moved.gds
+	$(GDS_PYTHON) scripts/gds_xor.py $(LANE_FINAL)/ctt_lane.gds $(GDS_BAD_DIR)/ctt_lane_moved.gds \
+	    > $(GDS_BAD_DIR)/xor.log; status=$$?; tail -3 $(GDS_BAD_DIR)/xor.log; test $$status -ne 0
+	grep -q "^FAIL layer 20/0: " $(GDS_BAD_DIR)/xor.log
+
+# Sets the write dates in each GDS of GDS_STAMP to one fixed time, in place.
+# Stamp copies only, because a stamped file under build/LEVEL/final is newer
+# than its views and the top's GDS, which make would then build again.
+GDS_STAMP ?=
+
+gds-stamp:
+	test -n "$(GDS_STAMP)" || { echo "GDS_STAMP must name the GDS files to rewrite"; exit 1; }
+	for file in $(GDS_STAMP); do $(PYTHON) scripts/gds_records.py stamp $$file || exit 1; done
 
 # Every level from its committed sources to GDS, then the sign-off command
 # level by level, lane first, and the project's own scripts. Each step runs
@@ -132,7 +210,12 @@ SIGNOFF_STEPS := feeds signoff-lane signoff-top scan-lane scan-top xcheck-top sc
 FINAL_NETLISTS := LANE_NETLIST=$(CURDIR)/build/ctt_lane/final/ctt_lane.v \
                   TOP_NETLIST=$(CURDIR)/build/ctt_top/final/ctt_top.v
 
+# RUN is checked first, by the manifest's own rule, because the manifest
+# would refuse it only after hours of layout. The + runs the check under
+# make -n as well.
 signoff:
+	+@$(PYTHON) scripts/handoff_manifest.py --run "$(RUN)" --name-only \
+	    || { echo "make signoff: set RUN to the run's name, of the form R20"; exit 1; }
 	status=0; for step in $(SIGNOFF_STEPS); do \
 	    $(MAKE) -k --no-print-directory $$step $(FINAL_NETLISTS) || { echo "make signoff: $$step failed"; status=1; }; \
 	done; exit $$status

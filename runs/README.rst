@@ -52,6 +52,8 @@ R25  ctt_lane  release       dbb68e4, empty build folder        0         0     
 R25  ctt_top   release       dbb68e4, empty build folder        0         0         +3.1       n/a              0    7,345.3     r25_release.rst
 R26  ctt_lane  sign-off      c72bb05, empty build folder        0         0         +8.5       0                0    5,735.3     r26_rebuild.rst
 R26  ctt_top   sign-off      c72bb05, empty build folder        0         0         +3.1       n/a              0    7,345.3     r26_rebuild.rst
+R28  ctt_lane  GDS           c72bb05, routed layout of R26      n/a       n/a       n/a        n/a              n/a  n/a         r28_gds_repeat.rst
+R28  ctt_top   GDS           c72bb05, routed layout of R26      n/a       n/a       n/a        n/a              n/a  n/a         r28_gds_repeat.rst
 ===  ========  ============  =================================  ========  ========  =========  ===============  ===  ==========  ==========================
 
 R01 compared three values of SAMPLES at synthesis, whose own estimate of the

@@ -106,10 +106,18 @@ def main():
                         help="file or glob, relative to the folder, that must be present (repeatable)")
     parser.add_argument("--out", help="manifest path, .rst or .txt (default FOLDER/MANIFEST.rst)")
     parser.add_argument("--repository", default=str(Path(__file__).resolve().parent.parent))
+    parser.add_argument("--name-only", action="store_true",
+                        help="check the run name and stop, before a run that ends in a manifest")
     args = parser.parse_args()
 
-    if not RUN_NAME.match(args.run):
-        fail(f"run name '{args.run}' is not of the form R20")
+    if not args.run:
+        fail("no run name given, such as R20")
+    if not RUN_NAME.fullmatch(args.run):
+        fail(f"run name '{args.run}' is not of the form R20 (R and a number, then letters, digits, "
+             "'_', '.' or '-' if any, such as R20f)")
+    if args.name_only:
+        print(f"run name {args.run} is valid")
+        return
     folder = Path(args.folder)
     if not folder.is_dir():
         fail(f"no folder {folder}")

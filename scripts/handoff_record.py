@@ -1,0 +1,224 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# handoff_record.py : hand-off folder against a committed run record
+# ----------------------------------------------------------------------------
+import argparse
+import re
+import sys
+from pathlib import Path
+from textwrap import TextWrapper
+
+from handoff_manifest import RUN_NAME, list_files, sha256
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+HEADERS = ("File", "Size (bytes)", "SHA-256")
+fill = TextWrapper(width=78, break_long_words=False, break_on_hyphens=False).fill
+DIGEST = re.compile(r"^[0-9a-f]{64}$")
+SUMMARY = re.compile(r"^Run (\S+), commit ([0-9a-f]{40}) \((clean|with uncommitted changes)\), (\d+) files\.$")
+
+
+def fail(message):
+    sys.exit(f"{Path(sys.argv[0]).name}: {message}")
+
+
+# ============================================================================
+# Reading
+# ============================================================================
+def file_table(path, lines):
+    """Rows of the File / Size / SHA-256 table, as the manifest writes it."""
+    rules = [number for number, line in enumerate(lines) if re.fullmatch(r"=+( +=+){2}", line)]
+    for first, second, third in zip(rules, rules[1:], rules[2:]):
+        if second == first + 2 and lines[first + 1].split("  ")[0].strip() == HEADERS[0]:
+            break
+    else:
+        fail(f"{path}: no file table found")
+
+    rows = {}
+    for number in range(second + 1, third):
+        words = lines[number].split()
+        if len(words) != 3 or not words[1].isdigit() or not DIGEST.match(words[2]):
+            fail(f"{path}, line {number + 1}: can't read '{lines[number]}'")
+        if words[0] in rows:
+            fail(f"{path}, line {number + 1}: {words[0]} listed twice")
+        rows[words[0]] = (int(words[1]), words[2])
+    if not rows:
+        fail(f"{path}: the file table is empty")
+    return rows
+
+
+def read_manifest(folder):
+    """Run, commit, state and rows of the manifest that the hand-off step wrote."""
+    rst = folder / "MANIFEST.rst"
+    txt = folder / "MANIFEST.txt"
+    if rst.is_file():
+        lines = rst.read_text().splitlines()
+        found = [SUMMARY.match(line) for line in lines if line.startswith("Run ")]
+        if len(found) != 1 or not found[0]:
+            fail(f"{rst}: no line 'Run NAME, commit HASH (STATE), N files.'")
+        run, commit, state, count = found[0].groups()
+        rows = file_table(rst, lines)
+    elif txt.is_file():
+        fields = {}
+        rows = {}
+        for number, line in enumerate(txt.read_text().splitlines()):
+            words = line.split()
+            if len(words) == 2:
+                fields[words[0]] = words[1]
+            elif len(words) == 3 and DIGEST.match(words[0]) and words[1].isdigit():
+                rows[words[2]] = (int(words[1]), words[0])
+            elif words:
+                fail(f"{txt}, line {number + 1}: can't read '{line}'")
+        if not {"run", "commit", "dirty", "files"} <= fields.keys():
+            fail(f"{txt}: run, commit, dirty or files missing")
+        run, commit, count = fields["run"], fields["commit"], fields["files"]
+        state = "with uncommitted changes" if fields["dirty"] == "yes" else "clean"
+    else:
+        fail(f"{folder} holds no MANIFEST.rst or MANIFEST.txt")
+    if int(count) != len(rows):
+        fail(f"manifest of {folder} gives {count} files and lists {len(rows)}")
+    return run, commit, state, rows
+
+
+def read_record(path):
+    lines = path.read_text().splitlines()
+    fields = {}
+    for line in lines:
+        found = re.match(r"^:(\w+): +(.+)$", line)
+        if found:
+            fields[found.group(1)] = found.group(2).strip()
+    for name in ("Run", "Commit", "Files"):
+        if name not in fields:
+            fail(f"{path}: field :{name}: missing")
+    rows = file_table(path, lines)
+    if int(fields["Files"]) != len(rows):
+        fail(f"{path} gives {fields['Files']} files and lists {len(rows)}")
+    return fields, rows
+
+
+def folder_rows(folder):
+    if not folder.is_dir():
+        fail(f"no folder {folder}")
+    files = list_files(folder, folder / "MANIFEST.rst")
+    if not files:
+        fail(f"{folder} holds no files")
+    return {name: (size, sha256(path)) for name, size, path in files}
+
+
+# ============================================================================
+# Writing
+# ============================================================================
+def write_record(path, folder, command, run, commit, state, rows):
+    widths = [max(len(HEADERS[0]), *(len(name) for name in rows)), len(HEADERS[1]), 64]
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(cells):
+        return "  ".join(str(cell).ljust(width) for cell, width in zip(cells, widths)).rstrip()
+
+    title = f"{run} hand-off record"
+    text = ["=" * len(title), title, "=" * len(title), "",
+            fill(f"This record is generated by ``{command}`` (``scripts/handoff_record.py``) and is "
+                 f"not edited by hand. It holds the files of the hand-off folder of run {run}, with "
+                 "their sizes and SHA-256 checksums, as the folder's own manifest gave them."), "",
+            f":Run:     {run}",
+            f":Commit:  {commit} ({state})",
+            f":Files:   {len(rows)}",
+            f":Folder:  ``{folder}``", "",
+            fill("A hand-off folder is compared with this record by ``make handoff-compare "
+                 f"HANDOFF_FROM=FOLDER HANDOFF_RECORD={display(path)}``, which fails on a missing or "
+                 "extra file and on any other checksum."), "",
+            "The files are listed below.", "",
+            rule, line(HEADERS), rule]
+    text += [line((name, size, digest)) for name, (size, digest) in sorted(rows.items())]
+    text += [rule, ""]
+    path.write_text("\n".join(text))
+
+
+def display(path):
+    try:
+        return path.resolve().relative_to(REPOSITORY).as_posix()
+    except ValueError:
+        return str(path)
+
+
+# ============================================================================
+# Commands
+# ============================================================================
+def write(args):
+    folder = Path(args.folder)
+    found = folder_rows(folder)
+    run, commit, state, listed = read_manifest(folder)
+    if not RUN_NAME.fullmatch(run):
+        fail(f"manifest of {folder} names the run '{run}', which is not of the form R20")
+
+    # The folder must still be what its manifest describes
+    problems = differences(listed, found)
+    for problem in problems:
+        print(problem)
+    if problems:
+        fail(f"{folder} differs from its own manifest in {len(problems)} place(s), no record written")
+
+    for name in found:
+        if re.search(r"\s", name):
+            fail(f"file name '{name}' holds a space, which the record's table can't carry")
+    path = Path(args.record) if args.record else REPOSITORY / "runs" / f"{run.lower()}_handoff.rst"
+    command = args.command or f"scripts/handoff_record.py write {folder}"
+    write_record(path, folder, command, run, commit, state, found)
+    print(f"{display(path)}: run {run}, commit {commit[:7]} ({state}), {len(found)} files")
+
+
+def differences(expected, found):
+    problems = [f"MISSING  {name}" for name in sorted(expected.keys() - found.keys())]
+    problems += [f"EXTRA    {name}" for name in sorted(found.keys() - expected.keys())]
+    for name in sorted(expected.keys() & found.keys()):
+        (size, digest), (new_size, new_digest) = expected[name], found[name]
+        if digest != new_digest:
+            problems.append(f"CHANGED  {name}: {size} bytes, {digest[:16]} in the record, "
+                            f"{new_size} bytes, {new_digest[:16]} in the folder")
+    return problems
+
+
+def compare(args):
+    if not args.record:
+        fail("no record given")
+    record = Path(args.record)
+    if not record.is_file():
+        fail(f"no record {record}")
+    fields, expected = read_record(record)
+    folder = Path(args.folder)
+    found = folder_rows(folder)
+
+    problems = differences(expected, found)
+    for problem in problems:
+        print(problem)
+    source = f"the record of {fields['Run']} ({display(record)}, commit {fields['Commit'][:7]})"
+    if problems:
+        print(f"FAIL {folder}: {len(problems)} difference(s) from {source}")
+        sys.exit(1)
+    print(f"PASS {folder}: all {len(found)} files equal {source}")
+
+
+# ============================================================================
+# Main
+# ============================================================================
+def main():
+    parser = argparse.ArgumentParser(description="Write a hand-off run record, or compare a folder with one.")
+    commands = parser.add_subparsers(dest="action", required=True)
+
+    writer = commands.add_parser("write", help="record a hand-off folder that holds its manifest")
+    writer.add_argument("folder")
+    writer.add_argument("--record", help="record to write (default runs/RUN_handoff.rst)")
+    writer.add_argument("--command", help="command named in the record as its generator")
+
+    checker = commands.add_parser("compare", help="compare a hand-off folder with a record")
+    checker.add_argument("folder")
+    checker.add_argument("--record", required=True)
+
+    args = parser.parse_args()
+    if args.action == "write":
+        write(args)
+    else:
+        compare(args)
+
+
+if __name__ == "__main__":
+    main()
