@@ -418,11 +418,13 @@ edge at which lane k samples word 0 of frame X. It is the same for every
 crossing in steady state. The release delay must lie in the range below
 (the specification, section 4.4).
 
-``ceil(max T_k) + 6  <=  D  <=  floor(min T_k) + 55``
+``ceil(max T_k) + 6  <=  D  <=  floor(min T_k) + 54``
 
-With lanes offset by 24 words (42 core cycles) and up to one rx period of
-phase between them, the range is about five values wide, so D must be set
-from the measured T_k. RELEASE_DELAY accepts 32 to 511, resets to 64, and
+Release 1.0 allowed ``floor(min T_k) + 55`` at the top. Release 1.1 gives
+that value up for the replaced-word check, which at that value can take a
+lane out in every crossing (section 8.4). With lanes offset by 24 words
+(42 core cycles) and up to one rx period of phase between them, the range is
+at least four values wide, so D must be set from the measured T_k. RELEASE_DELAY accepts 32 to 511, resets to 64, and
 answers PSLVERR to a value below 32. Every value inside the range gives the
 same candidates, at a latency of D + 132 core cycles from the start of a
 crossing (the specification, section 7.5). The deskew campaign of run R24
@@ -431,14 +433,18 @@ random sets of lane offsets from 0 to 24 words, and all 72 runs matched the
 reference model at that latency, on the RTL and on the final netlists. The
 block does not report T_k.
 
-A value above the range is not always caught by a fill error (section 8.4).
-A new value is applied in the calibration gap. It flushes every lane and
-restarts the releases, and crossings between the last old release and the
-first new one give no candidate slot. Each lane rejoins at the first or
-second crossing released with the new delay, and its fits carry the lane
-flag until its history is valid again. The phase of each rx clock moves at
-every link reset (the specification, section 2.1), so T_k can change after a
-link reset, and the range must hold for the new values.
+Above the range a lane may take a fill error in every crossing, and in release
+1.1 it always does once a word could be captured less than one cycle before
+the writer replaces it, so no wrong frame passes as good. In release 1.0 a
+band above the range is not caught (section 8.4). A new value is applied in
+the calibration gap. It flushes every lane and restarts the releases, and
+crossings between the last old release and the first new one give no candidate
+slot. After an increase each lane rejoins at the first crossing released with
+the new delay. After a decrease it rejoins at the third or fourth and may
+raise a fill error (section 8.4). Its fits carry the lane flag until its
+history is valid again. The phase of each rx clock moves at every link reset
+(the specification, section 2.1), so T_k can change after a link reset, and
+the range must hold for the new values.
 
 5.3 Status and errors
 ---------------------
@@ -456,7 +462,7 @@ STATUS     [16]     counter_aligned  crossing counter aligned by vtx_bc0
 ERRORS     [0]      bc0_mismatch     vtx_bc0 at an unexpected edge
 ERRORS     [1]      seed_overflow    a crossing had more than eight seeds
 ERRORS     [2]      vertex_missing   a crossing had no vertex word
-ERRORS     [15:8]   fill_error       bit 8 + k, lane k fill error
+ERRORS     [15:8]   fill_error       bit 8 + k, lane k fill error, from STATUS.counter_aligned on
 ERRORS     [23:16]  frame_error      bit 16 + k, lane k frame not good while aligned
 CROSSING   [11:0]   number           crossing number now, 0 until the counter aligns
 =========  =======  ===============  ================================================
@@ -469,7 +475,9 @@ Release delay     Lane                                              Register
 ================  ================================================  ======================
 inside the range  aligned at every release, same output at one      STATUS.aligned set
                   latency for offsets of 0 to 24 words
-above the range   fill error on a true overwrite                    ERRORS.fill_error set
+above the range   may take a fill error in every crossing, always   ERRORS.fill_error set
+                  does where a capture could come less than one
+                  cycle before the writer replaces the word
 below the range   frame at the head too late, lane stays OUT        STATUS.aligned clear
 ================  ================================================  ======================
 
@@ -648,39 +656,65 @@ drops rest on that power and on the bump positions of section 2.2.
 
 .. pending: one row for each key of signoff/pending
 
-The sign-off pending list is empty at run R24, so no check of either level
-stands open. The review findings below are open in the design, and the
-chip team must keep to their workarounds.
+The sign-off pending list is empty at run R24, so no check of release 1.0
+stands open. Release 1.1 is the ECO of section 8.4 and is not yet signed
+off. The review findings below give the state of each release and the
+workarounds that the chip team must keep to.
 
 8.4 Review findings
 -------------------
 
-The review of the buffer's pointer crossing left two findings open (the
-design review, section 4). Neither is fixed in the block, so the chip team
-must keep to the workaround given with each.
+The review of the buffer's pointer crossing left two findings open in
+release 1.0 (the design review, section 4). Release 1.1 closes both in the
+design by ECO 1, and the review of that change found a third (the design
+review, section 5). The state of each finding and its workaround are listed
+below.
+
+=====  =========================================  ===========  ===========
+ID     Finding                                    Release 1.0  Release 1.1
+=====  =========================================  ===========  ===========
+DR-16  a word captured while the writer replaces  open         closed
+       it passes as good, above the legal range
+DR-17  fill errors after a core reset that ends   open         closed
+       just after a vtx_bc0
+DR-18  fill errors and a late rejoin after a      open         open
+       RELEASE_DELAY decrease
+=====  =========================================  ===========  ===========
 
 DR-16 concerns a release delay above the legal range. When D - T_k lies
 between 56.75 and 57.45 cycles, a word can be replaced shortly before its
-capture, and a mix of new data bits with the old lap bit passes as good data
-with no fill error, so six crystals a crossing are fitted from wrong
-samples. The review's case is T = 19.9 with D = 77, three values above the
-top of the range at 74. The band is reached with D set above the range, with
-the reset value 64 when T_k lies between 6.56 and 7.27 cycles, or with a
-link that drifts early. The release delay must therefore be written from
-the range computed at bring-up (section 5.2) before any candidate is used,
-also after every core reset, which returns it to 64, and the range must be
-computed again after every link reset. Every link must stay locked to the
-bunch clock. A lane without fill errors is no proof that D is inside the
-range.
+capture, and in release 1.0 a mix of new data bits with the old lap bit
+passes as good data with no fill error. The band is reached with D set above
+the range, with the reset value 64 when T_k lies between 6.56 and 7.27
+cycles, or with a link whose phase moves early at a link reset. Release 1.1
+takes every crossing with a capture margin below one cycle as a fill error,
+and its legal range ends one value lower. With release 1.0 the release
+delay must be written from the range computed at bring-up (section 5.2)
+before any candidate is used, also after every core reset, which returns it
+to 64, and the range must be computed again after every link reset. A lane
+without fill errors is no proof that D is inside the range. With release
+1.1 a lane that reports fill errors in every crossing has a release delay
+above its range.
 
 DR-17 concerns a core reset that ends just after a vtx_bc0. The vtx_bc0 is
 then ignored (section 4.2), frames 0 and 1 wait at the head of every locked
-lane's buffer until the writer laps them, and ERRORS.fill_error is set for
-every locked lane although D is legal. After every core reset the chip team
-must therefore repeat steps 4 to 7 of section 5.1. The core reset returns
-CONTROL, RELEASE_DELAY and the thresholds to their reset values and keeps
-the SRAM contents. ERRORS must be cleared only once STATUS.counter_aligned is
-set, and a fill error raised before that is no sign of a link fault.
+lane's buffer until the writer laps them, and release 1.0 sets
+ERRORS.fill_error for every locked lane although D is legal. Release 1.1
+records lane fill errors only once STATUS.counter_aligned is set. With
+release 1.0, ERRORS must be cleared only once STATUS.counter_aligned is set,
+and a fill error raised before that is no sign of a link fault. With both
+releases the core reset returns CONTROL, RELEASE_DELAY and the thresholds
+to their reset values and keeps the SRAM contents, so steps 4 to 7 of
+section 5.1 are repeated after every core reset.
+
+DR-18 concerns a lower RELEASE_DELAY written in traffic. The crossings
+skipped between the two delays are never released, but each lane keeps the
+first of them at its head, so it rejoins only at the third or fourth
+crossing released with the new delay, and it raises a fill error if the
+writer laps that frame. ERRORS must therefore be cleared after a decrease,
+once STATUS.aligned shows every lane aligned, and candidates are used from
+the fourth crossing released with the new delay on. The finding rests on
+the review's stepping of the specification and is open in both releases.
 
 8.5 Hand-off constraints
 ------------------------

@@ -328,10 +328,13 @@ phase between them, the range is at least four values wide, so D is set from
 the measured T_k. The register accepts 32 to 511, and the block must work over
 the whole legal range.
 
-A link reset moves T_k by up to one rx period. If D then lies above the new
-range, the lane takes a fill error in every crossing it reads, and below it
-the lane stays OUT. Neither passes a frame as good, and D must be set again
-from the measured T_k.
+A link reset moves T_k by up to one rx period, so D may lie outside the range
+of the new T_k. Above it the lane may take a fill error in every crossing, and
+below it the lane may stay OUT. A frame that passes is correct in both cases,
+because D - T_k stays at or below 55.75, and D must be set again from the
+measured T_k. A delay inside ``ceil(max T_k + 1.75) + 6 <= D <=
+ceil(min T_k + 52.75) - 1`` survives a move of one rx period on every lane,
+and keeps at least one value at 24 words of skew and any phases.
 
 4.5 Read pacing
 ---------------
@@ -648,9 +651,15 @@ releases. The first crossing released with the new delay is the first Y whose
 edge V + 28Y + D lies at least 28 cycles after the last release made with the
 old delay. Crossings in between are not released and give no slot. Crossings
 already released complete with the old delay, and the crossing whose frame is
-being read at the flush is fitted with the lane flag. Each lane rejoins at the
-first or second crossing released with the new delay. A write of the current value
-changes nothing.
+being read at the flush is fitted with the lane flag. After an increase each
+lane rejoins at the first crossing released with the new delay. After a
+decrease the crossings skipped between the two delays are never released,
+but each lane keeps word 0 of the first of them at its head, because
+``aln_crossing`` still holds the last old crossing. The lane then rejoins at
+the third or fourth crossing released with the new delay, and if the writer
+laps the frame that it keeps, it raises a fill error although both delays
+are legal (DR-18 in the design review). A write of the current value changes
+nothing.
 
 9 Resets
 ========
@@ -691,9 +700,9 @@ The effect of each reset, asserted alone, is listed below.
 |              | access with PSLVERR. SRAM contents are kept.                                                 |
 +--------------+----------------------------------------------------------------------------------------------+
 | rx_rst_n0 to | Lane k only. Its receiver returns to HUNT with write pointer 0, and its core side sets read  |
-| rx_rst_n7    | pointer 0 and goes OUT. It rejoins at a crossing boundary after lock, and its crystals read  |
-|              | zero energy with the lane flag until its history is valid again. The other lanes keep their  |
-|              | latency.                                                                                     |
+| rx_rst_n7    | pointer 0 and goes OUT. It rejoins at a crossing boundary after lock if D suits its new T_k  |
+|              | (section 4.4), and its crystals read zero energy with the lane flag until its history is     |
+|              | valid again. The other lanes keep their latency.                                             |
 +--------------+----------------------------------------------------------------------------------------------+
 | presetn      | APB side idle, SCRATCH to 0, a pending access dropped. The held address, data and write flag |
 |              | keep their values. The core side completes what it captured and returns to idle when the     |
