@@ -35,6 +35,22 @@ const
   WIDEN_HIGH            : 0;
   DELAY_MAX             : 63;
 
+  -- Replaced-word check of release 1.1.  When false the model is release
+  -- 1.0's, with its window and its synchronizer rule.
+  REPLACED_CHECK        : true;
+  REPLACED_PHASE        : 4;
+  REPLACED_AHEAD        : 30;
+
+  -- Explored offsets (quarters) from a Gray pointer change at the rx edge to
+  -- its arrival at the first synchronizer stage.  Both must lie within one
+  -- rx period of 0.
+  ARRIVAL_FIRST         : -1;
+  ARRIVAL_LAST          : 4;
+
+  -- Number of release delays explored from floor(T) + 55 up, instead of the
+  -- window.
+  DELAY_ABOVE           : 0;
+
 type
   quarter_t  : 0..QUARTERS_PER_CROSSING - 1;
   phase_t    : 0..3;
@@ -45,6 +61,7 @@ type
   pointer_t  : 0..POINTER_RANGE - 1;
   crossing_t : 0..CROSSING_RANGE - 1;
   cycle_t    : 0..CYCLES_PER_CROSSING - 1;
+  arrival_t  : ARRIVAL_FIRST..ARRIVAL_LAST;
   start_t    : 0..2;
   miss_t     : 0..3;
 
@@ -70,6 +87,7 @@ var
   now              : quarter_t;
   phase            : phase_t;
   delay            : delay_t;
+  arrival_offset   : arrival_t;
 
   -- write side (rx_clk)
   link_frame       : crossing_t;
@@ -113,6 +131,10 @@ var
   underflow        : boolean;
   hazard           : boolean;
   wrong_word       : boolean;
+  replaced         : boolean;
+  replaced_early   : boolean;
+  unsafe           : boolean;
+  unsafe_good      : boolean;
 
 -- ============================================================================
 -- Helpers
@@ -150,12 +172,24 @@ end;
 -- Window that the model is expected to hold, T = phase / 4 core cycles.
 function delay_low(p : phase_t) : delay_t;
 begin
+  if REPLACED_CHECK then
+    return (p + 3) / 4 + 5;
+  end;
   return (p + 19 + 3) / 4;
 end;
 
 function delay_high(p : phase_t) : delay_t;
 begin
+  if REPLACED_CHECK then
+    return (p + 216) / 4;
+  end;
   return (p + 223) / 4;
+end;
+
+function in_window() : boolean;
+begin
+  return delay >= delay_low(phase) - WIDEN_LOW &
+         delay <= delay_high(phase) + WIDEN_HIGH;
 end;
 
 function pacing_slot(offset : cycle_t) : boolean;
@@ -198,13 +232,61 @@ begin
   return ahead;
 end;
 
-procedure capture_check(e : entry_t);
+function capture_clear(e : entry_t) : boolean;
 begin
   if isundefined(storage[e].frame) then
-    hazard := true;
-  elsif write_distance(e) < STORAGE_MARGIN then
+    return false;
+  end;
+  return write_distance(e) >= STORAGE_MARGIN;
+end;
+
+procedure capture_check(e : entry_t);
+begin
+  if !capture_clear(e) then
     hazard := true;
   end;
+end;
+
+-- ============================================================================
+-- Pointer arrival at the first synchronizer stage
+-- ============================================================================
+
+-- A change arrives offset quarters after its rx edge.  The writer never
+-- stalls once started, so at most one change is in flight and the code
+-- before it is gray(write_pointer - 1).  Called at a core edge, after the
+-- rx edge of the same quarter.
+function since_rx_edge() : 0..QUARTERS_PER_RX - 1;
+begin
+  return (now + QUARTERS_PER_CROSSING - phase) % QUARTERS_PER_RX;
+end;
+
+function arrival_on_edge() : boolean;
+begin
+  if arrival_offset < 0 then
+    return input_valid & QUARTERS_PER_RX - since_rx_edge() = -arrival_offset;
+  end;
+  return !isundefined(storage[0].frame) & since_rx_edge() = arrival_offset;
+end;
+
+-- Code taken by the first stage.  With late set, a change that arrives on
+-- this edge is not taken.
+function first_stage_input(late : boolean) : pointer_t;
+var
+  on_edge : boolean;
+begin
+  on_edge := arrival_on_edge();
+  if arrival_offset < 0 then
+    if input_valid &
+       (QUARTERS_PER_RX - since_rx_edge() < -arrival_offset | (on_edge & !late)) then
+      return gray((write_pointer + 1) % POINTER_RANGE);
+    end;
+    return write_gray;
+  end;
+  if !isundefined(storage[0].frame) &
+     (since_rx_edge() < arrival_offset | (on_edge & late)) then
+    return gray((write_pointer + POINTER_RANGE - 1) % POINTER_RANGE);
+  end;
+  return write_gray;
 end;
 
 -- ============================================================================
@@ -266,6 +348,7 @@ begin
   if start_q then
     aligned_now := match;
     pops := 0;
+    unsafe := false;
     if due | crossing_q = first_frame then
       due := true;
       if match & !flush_q then
@@ -291,7 +374,10 @@ begin
       aligned_now := false;
     else
       pop := true;
-      capture_check(e);
+      if !capture_clear(e) then
+        hazard := true;
+        unsafe := true;
+      end;
       entry := storage[e];
       if entry.lap != (read_pointer >= ENTRIES) then
         fill_error := true;
@@ -301,6 +387,9 @@ begin
       end;
       if pops < FRAME_WORDS then
         pops := pops + 1;
+      end;
+      if aligned_now & pops = FRAME_WORDS & unsafe then
+        unsafe_good := true;
       end;
     end;
   elsif !aligned_now & head.valid then
@@ -315,7 +404,22 @@ begin
       end;
     end;
   end;
+
+  -- replaced-word check, no pop in this cycle
+  if REPLACED_CHECK & aligned_now & aligner_running &
+     release_offset = REPLACED_PHASE &
+     (binary(sync_second) + POINTER_RANGE - read_pointer) % POINTER_RANGE >= REPLACED_AHEAD then
+    fill_error := true;
+    replaced := true;
+    aligned_now := false;
+    if (write_pointer + POINTER_RANGE - read_pointer) % POINTER_RANGE < REPLACED_AHEAD then
+      replaced_early := true;
+    end;
+  end;
   aligned := aligned_now;
+  if !aligned_now | pops = FRAME_WORDS then
+    unsafe := false;
+  end;
 
   -- head register from the next read pointer
   next_pointer := pop ? (read_pointer + 1) % POINTER_RANGE : read_pointer;
@@ -337,7 +441,11 @@ begin
     assert one_bit(write_gray, gray_last_edge) "more than one Gray bit per cycle";
   end;
   sync_second := sync_first;
-  sync_first := take_old ? gray_last_edge : write_gray;
+  if REPLACED_CHECK then
+    sync_first := first_stage_input(take_old);
+  else
+    sync_first := take_old ? gray_last_edge : write_gray;
+  end;
   gray_last_edge := write_gray;
 
   -- aligner outputs sampled by the lane ports
@@ -370,7 +478,7 @@ end;
 -- Start states
 -- ============================================================================
 
-ruleset p : phase_t; extra : 0..62; start : start_t do
+ruleset p : phase_t; d : arrival_t; extra : 0..62; start : start_t do
   startstate "lane running"
   var
     low  : delay_t;
@@ -382,8 +490,14 @@ ruleset p : phase_t; extra : 0..62; start : start_t do
     elsif p > PHASE_LAST then
       phase := PHASE_LAST;
     end;
-    low  := delay_low(phase) - WIDEN_LOW;
-    high := delay_high(phase) + WIDEN_HIGH;
+    arrival_offset := REPLACED_CHECK ? d : ARRIVAL_FIRST;
+    if DELAY_ABOVE > 0 then
+      low  := (phase + 220) / 4;
+      high := low + DELAY_ABOVE - 1;
+    else
+      low  := delay_low(phase) - WIDEN_LOW;
+      high := delay_high(phase) + WIDEN_HIGH;
+    end;
     if low + extra > high then
       delay := high;
     else
@@ -428,6 +542,10 @@ ruleset p : phase_t; extra : 0..62; start : start_t do
     underflow := false;
     hazard := false;
     wrong_word := false;
+    replaced := false;
+    replaced_early := false;
+    unsafe := false;
+    unsafe_good := false;
   end;
 end;
 
@@ -435,12 +553,15 @@ end;
 -- Time step
 -- ============================================================================
 
--- One quarter cycle.  An rx edge that lands on a core edge is taken first,
--- and the synchronizer may still take the old value of a bit that changed
--- at any time since the previous core edge.
+-- One quarter cycle.  An rx edge that lands on a core edge is taken first.
+-- In release 1.0 the synchronizer may still take the old value of a bit that
+-- changed at any time since the previous core edge, and with the check only
+-- that of a change that arrives on the edge itself.
 ruleset take_old : boolean; flush_now : boolean do
   rule "quarter"
-    (!take_old | (now % QUARTERS_PER_CORE = 0 & write_gray != gray_last_edge)) &
+    (!take_old |
+     (now % QUARTERS_PER_CORE = 0 &
+      (REPLACED_CHECK ? arrival_on_edge() : write_gray != gray_last_edge))) &
     (!flush_now | (now % QUARTERS_PER_CORE = 0 & !flushed & next_crossing = FLUSH_CROSSING))
   ==>
   begin
@@ -458,9 +579,15 @@ end;
 -- Properties
 -- ============================================================================
 
-invariant "no fill error" !fill_error;
-invariant "no underflow" !underflow;
-invariant "storage read clear of writes" !hazard;
+-- window
+invariant "no replaced-word error inside the window" !replaced | !in_window();
+invariant "no fill error" !fill_error | !in_window();
+invariant "no underflow" !underflow | !in_window();
+invariant "storage read clear of writes" !hazard | !in_window();
+invariant "no head miss before a flush" flushed | missed = 0 | !in_window();
+invariant "rejoin after flush" missed <= REJOIN_LIMIT | !in_window();
+
+-- every delay
 invariant "popped word is the expected one" !wrong_word;
-invariant "no head miss before a flush" flushed | missed = 0;
-invariant "rejoin after flush" missed <= REJOIN_LIMIT;
+invariant "no good frame with an unsafe capture" !unsafe_good;
+invariant "replaced-word error only once word 32 is written" !replaced_early;

@@ -52,7 +52,7 @@ check() {
     fi
   else
     if [ $code -ne 0 ] && grep -A2 'error trace for the error' "$WORK/$name.log" | grep -qF "$expect"; then
-      echo "PASS $name: fails as expected ($expect)"
+      echo "PASS $name: fails as expected ($expect), ${states:-?} states, $seconds s"
     else
       echo "FAIL $name: expected a failure '$expect'"
       STATUS=1
@@ -78,19 +78,50 @@ check link_short_core_reset "$LINK" 'entry shown present before it is ever writt
   -e 's/^\(  CORE_RESET_TICKS *\): 8;/\1: 2;/'
 
 # ----------------------------------------------------------------------------
-# Buffer pipeline
+# Buffer pipeline, release 1.1
 # ----------------------------------------------------------------------------
 BUFFER="$HERE/buffer_pipeline.m"
+CHECK_OFF='s/^\(  REPLACED_CHECK *\): true;/\1: false;/'
+ABOVE='s/^\(  DELAY_ABOVE *\): 0;/\1: 4;/'
+WIDEN_LOW='s/^\(  WIDEN_LOW *\): 0;/\1: 1;/'
+WIDEN_HIGH='s/^\(  WIDEN_HIGH *\): 0;/\1: 1;/'
+
 check buffer_pipeline "$BUFFER" pass
+check buffer_above "$BUFFER" pass -e "$ABOVE"
+check buffer_above_no_check "$BUFFER" 'no good frame with an unsafe capture' \
+  -e "$ABOVE" -e "$CHECK_OFF"
+
+# The check fires at floor(T) + 55 up to offset 1 - phase, and is silent
+# above it.  Phase 3 has no firing offset in the explored range.
 for phase in 0 1 2 3; do
-  check buffer_low_phase$phase "$BUFFER" 'failed' \
-    -e "s/^\(  PHASE_FIRST *\): 0;/\1: $phase;/" \
-    -e "s/^\(  PHASE_LAST *\): 3;/\1: $phase;/" \
-    -e 's/^\(  WIDEN_LOW *\): 0;/\1: 1;/'
-  check buffer_high_phase$phase "$BUFFER" 'failed' \
-    -e "s/^\(  PHASE_FIRST *\): 0;/\1: $phase;/" \
-    -e "s/^\(  PHASE_LAST *\): 3;/\1: $phase;/" \
-    -e 's/^\(  WIDEN_HIGH *\): 0;/\1: 1;/'
+  first="s/^\(  PHASE_FIRST *\): 0;/\1: $phase;/"
+  final="s/^\(  PHASE_LAST *\): 3;/\1: $phase;/"
+  check buffer_low_phase$phase "$BUFFER" 'failed' -e "$first" -e "$final" -e "$WIDEN_LOW"
+  edge=$((1 - phase))
+  if [ $phase -lt 3 ]; then
+    check buffer_high_phase$phase "$BUFFER" 'no replaced-word error inside the window' \
+      -e "$first" -e "$final" -e "$WIDEN_HIGH" \
+      -e "s/^\(  ARRIVAL_FIRST *\): -1;/\1: $edge;/" \
+      -e "s/^\(  ARRIVAL_LAST *\): 4;/\1: $edge;/"
+    check buffer_high_clear_phase$phase "$BUFFER" pass \
+      -e "$first" -e "$final" -e "$WIDEN_HIGH" \
+      -e "s/^\(  ARRIVAL_FIRST *\): -1;/\1: $((edge + 1));/"
+  else
+    check buffer_high_clear_phase$phase "$BUFFER" pass -e "$first" -e "$final" -e "$WIDEN_HIGH"
+  fi
+done
+
+# ----------------------------------------------------------------------------
+# Buffer pipeline, release 1.0
+# ----------------------------------------------------------------------------
+check buffer_release10 "$BUFFER" pass -e "$CHECK_OFF"
+for phase in 0 1 2 3; do
+  first="s/^\(  PHASE_FIRST *\): 0;/\1: $phase;/"
+  final="s/^\(  PHASE_LAST *\): 3;/\1: $phase;/"
+  check buffer_release10_low_phase$phase "$BUFFER" 'failed' \
+    -e "$CHECK_OFF" -e "$first" -e "$final" -e "$WIDEN_LOW"
+  check buffer_release10_high_phase$phase "$BUFFER" 'failed' \
+    -e "$CHECK_OFF" -e "$first" -e "$final" -e "$WIDEN_HIGH"
 done
 
 exit $STATUS
