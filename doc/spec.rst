@@ -282,12 +282,14 @@ range below.
 
 The lower bound follows from the write path. Word 0 is sampled at T and written,
 together with the Gray copy of the write pointer, at the next rx edge T + 1.75.
-The first synchronizer stage samples it at the latest at T + 2.75, the second
-stage one cycle later, and the head register is loaded in the cycle after the
-entry becomes visible, at T + 4.75 at the latest. Word 0 is therefore in the
-head register at release when R >= T + 5. One more cycle covers a first
-synchronizer stage that resolves late, which gives ``ceil(T) + 6`` for the
-latest lane.
+Without the pointer offset d of the next paragraphs, the first synchronizer
+stage samples it at the latest at T + 2.75, the second stage one cycle later,
+and the head register is loaded in the cycle after the entry becomes visible,
+at T + 4.75 at the latest. Word 0 is therefore in the head register at
+release when R >= T + 5. One more cycle covers a first synchronizer stage
+that resolves late and an offset d of up to one cycle, which gives
+``ceil(T) + 6`` for the latest lane. The pipeline model of section 17 finds
+``ceil(T) + 5`` tight with d up to one cycle.
 
 The upper bound follows from the buffer depth and the replaced-word check.
 Stream word n after word 0 of frame X is popped by the strobe sampled at
@@ -1036,15 +1038,20 @@ The models stand in ``model/murphi`` and run with ``make model``, outside CI.
 rejoin and each reset as messages, and treats a message that a state does not
 expect as an error. ``buffer_pipeline.m`` follows the buffer and the release
 pipeline cycle by cycle, with the read pacing, the synchronizer stages and the
-head register, at both ends of the release-delay range. Both check that every
-popped word is the one written for it, in order, that a fill error is raised
-on a true overwrite only, and that every lane rejoins without deadlock.
+head register, at both ends of the release-delay range, and with the
+replaced-word check and the pointer offset d of section 4.4. Both check that
+every popped word is the one written for it, in order, that a fill error is
+raised only on a true overwrite or a replaced word 0, and that every lane
+rejoins without deadlock. The pipeline model also checks that no frame with
+a word captured less than one cycle before its replacement is reported good.
 
 17.1 Protocol model results
 ---------------------------
 
-The models were run with ``make model`` at commit e5f87f7, with four threads.
-The table below gives each run.
+The message model and release 1.0's pipeline model were run with ``make
+model`` at commit e5f87f7, and the pipeline model with the replaced-word check
+on 2026-12-24 (``model/murphi/README.rst``, section 4), each with four
+threads. The table below gives each run.
 
 ===============  ==============================================  ===============  ========  ======================
 Model            Variant                                         States           Time (s)  Result
@@ -1054,11 +1061,23 @@ link_protocol    two disturbances, offset 0                      1,290,809      
 buffer_pipeline  every phase and legal D, a flush at every edge  4,163,184        5         no error
 link_protocol    four variants that must fail                    up to 515,000    under 20  each fails as expected
 buffer_pipeline  D one step outside the window, four phases      4,000 to 56,000  under 1   each fails as expected
+buffer_pipeline  check on, every phase, d from -0.25 to +1.0,    16,306,830       24        no error
+                 every D in the window, a flush at every edge
+buffer_pipeline  check on, D from floor(T) + 55 to + 58          1,149,452        1         no error
+buffer_pipeline  check off, D from floor(T) + 55 to + 58         25,576           1         fails, good frame
+                                                                                            with an unsafe capture
+buffer_pipeline  check on, D = floor(T) + 55 at firing offsets   36,046 to        0         each fails as expected
+                                                                 48,522
 ===============  ==============================================  ===============  ========  ======================
 
-The pipeline model supports the window ceil(T + 4.75) <= D <= floor(T + 55.75)
-for each lane, so the range of section 4.4 holds with up to two cycles of
-margin. It also fixed three rules of the lane, which the RTL follows. The head
+Release 1.0's pipeline model supports the window
+ceil(T + 4.75) <= D <= floor(T + 55.75) for each lane. With the replaced-word
+check and offsets from -0.25 to +1.0 cycles the window is
+ceil(T) + 5 <= D <= floor(T) + 54, which holds the range of section 4.4. At
+floor(T) + 55 the check fires exactly where R - T > 54.75 + d, and above the
+window it stops every frame captured less than one cycle before its
+replacement, which release 1.0's pipeline passes as good (DR-16). The model
+also fixed three rules of the lane, which the RTL follows. The head
 register loads from the entry at the read pointer after that edge's pop, so a
 lane out of alignment can discard one word a cycle. A lane that misses a
 release may discard in that same cycle. A head entry whose lap bit differs
