@@ -13,6 +13,7 @@ include tools/equiv.mk
 include tools/sim.mk
 include scripts/timing.mk
 include eco/eco.mk
+include tools/eco_sim.mk
 
 CHECK_DIR := build/checks
 comma     := ,
