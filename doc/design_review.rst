@@ -230,8 +230,8 @@ The findings are listed below.
 +-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
 | ID    | Failing case                         | Severity | Fix                                | Covered by                           | State   |
 +=======+======================================+==========+====================================+======================================+=========+
-| DR-16 | T = 19.9 and RELEASE_DELAY = 77,     | medium   | None yet. A read-pointer crossing  | Not covered: a zero-delay RTL run    | open    |
-|       | three values above the legal top of  |          | would close the band, but its      | cannot mix old and new bits. The     |         |
+| DR-16 | T = 19.9 and RELEASE_DELAY = 77,     | medium   | None yet. A read-pointer crossing  | Not covered: a zero-delay RTL run    | fixed   |
+|       | three values above the legal top of  |          | would close the band, but its      | cannot mix old and new bits. The     || in 1.1  |
 |       | 74, with storage read delays of 500  |          | full flag, late by the pointer's   | lane's ``test=overwrite`` covers the |         |
 |       | ps on the lap bit and 200 ps on the  |          | synchronizer, fires from D - T of  | fill error above the band.           |         |
 |       | data bits, inside the 600 ps bound.  |          | about 52, inside the legal range,  |                                      |         |
@@ -244,17 +244,108 @@ The findings are listed below.
 |       | from 6.56 to 7.27, or a link         |          | write pointer shows the buffer     |                                      |         |
 |       | drifting early.                      |          | full, using the existing bus.      |                                      |         |
 +-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
-| DR-17 | A core reset ends just after a       | low      | None yet. Proposed: hold no frame  | Not covered.                         | open    |
-|       | vtx_bc0, which is ignored. Frames 0  |          | at the head, or raise no fill      |                                      |         |
+| DR-17 | A core reset ends just after a       | low      | None yet. Proposed: hold no frame  | Not covered.                         | fixed   |
+|       | vtx_bc0, which is ignored. Frames 0  |          | at the head, or raise no fill      |                                      || in 1.1  |
 |       | and 1 wait at the head, are lapped   |          | error for it, while the crossing   |                                      |         |
 |       | and set ERRORS.fill_error of every   |          | counter is not aligned.            |                                      |         |
 |       | locked lane although D is legal.     |          |                                    |                                      |         |
 +-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
 
-Neither finding is fixed by a read-pointer crossing without a failing case
-of its own inside the legal range, so the block keeps eight Gray buses, one
+Both findings are fixed in release 1.1 by ECO 1 (section 5), and the Fix
+and Covered by columns above give release 1.0's state. Neither finding is
+fixed by a read-pointer crossing without a failing case of its own inside
+the legal range, so the block keeps eight Gray buses, one
 for each lane's write pointer, and the clock targets judge that count. The
 review did not model the difference between the rx and core clock
 insertions at the crossing, which moves the edges of the DR-16 band by up
 to about 0.2 cycles, and it did not step aln_flush, a RELEASE_DELAY change,
 CONTROL.resync, both resets together or a loss of lock in traffic.
+
+5 Review of ECO 1
+=================
+
+Release 1.1 closes DR-16 and DR-17 by ECO 1 (the specification, sections
+4.1, 4.2 and 4.4). A review that had no part in the change took the
+requirements and the changed sections of the specification and the
+interface document, and stepped the cases below cycle by cycle with the
+specification's rules and figures, with the pointer offset d over its range
+and early and late resolution of the first synchronizer stage. It did not
+read the RTL, the patches or the testbenches.
+
+=========================================  ==============================================  ========
+Case                                       Outcome                                         Fault
+=========================================  ==============================================  ========
+D - T from 54 to 60 in steps of 0.05,      No check below 54.55. From 54.55 to 55.60 the   none
+d from -0.20 to +0.875                     check depends on d, and every frame that
+                                           passes has a capture margin of 1.15 cycles or
+                                           more. From 55.65 up no frame is good.
+T = 19.9 with RELEASE_DELAY = 77           The check fires in every crossing, the lane is  none
+                                           out before the strobe of word 4.
+Both ends of the legal range at offsets    No fill error, underflow or lane out in 10,240  none
+of 0 and 24 words, 32 phases, ten values   runs. At least 4 values at 24 words, 46 at 0.
+of d
+D = 64 with T from 6.56 to 7.27            The check fires in every crossing.              none
+Link reset moving T by up to 1.75 cycles   No mixed word can pass. The specification's     DR-19
+                                           rule for a lane outside its new range was
+                                           wrong in both directions.
+Core reset ending just after vtx_bc0       Fill errors before V only, none recorded, no    none
+                                           frame lost from crossing 0 on.
+RELEASE_DELAY increase, CONTROL.resync     Aligned at the first new release.               none
+RELEASE_DELAY decrease                     Rejoin at the third or fourth new release,      DR-18
+                                           fill error when the kept frame is lapped.
+Both resets together                       Reasoned, not stepped.                          none
+Other documents                            The integration notes, section 17 of the        DR-20
+                                           specification, the README and this review
+                                           still gave release 1.0's rules.
+=========================================  ==============================================  ========
+
+The findings and the state of DR-16 and DR-17 are listed below. The tests
+named are the release 1.1 runs of the testbench description, section 6.
+
++-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
+| ID    | Failing case                         | Severity | Fix                                | Covered by                           | State   |
++=======+======================================+==========+====================================+======================================+=========+
+| DR-16 | As in section 4.                     | medium   | ECO 1: a fill error when stream    | lane ``replaced``,                   | fixed   |
+|       |                                      |          | word 32 is seen by R + 4, and the  | ``replaced_review``,                 | in 1.1  |
+|       |                                      |          | legal range ends at                | ``replaced_reset``, ``phase_move``,  |         |
+|       |                                      |          | floor(min T_k) + 54. No check of   | ``overwrite``, top ``replaced``. The |         |
+|       |                                      |          | the synchronized pointer keeps     | points from 55.75 to 56.75 fail on   |         |
+|       |                                      |          | release 1.0's top value            | release 1.0. The pipeline model and  |         |
+|       |                                      |          | (specification, section 4.4).      | the reference model's tests.         |         |
++-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
+| DR-17 | As in section 4.                     | low      | ECO 1: ERRORS records lane fill    | top ``bc0_missed``, which fails on   | fixed   |
+|       |                                      |          | errors only once the crossing      | release 1.0.                         | in 1.1  |
+|       |                                      |          | counter is aligned (top).          |                                      |         |
++-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
+| DR-18 | T = 20.0 and D from 74 to 55: frame  | low      | None yet. Proposed: drive          | Not covered.                         | open    |
+|       | 6 is skipped but kept at the head,   |          | aln_crossing to Y - 1 with the     |                                      |         |
+|       | lapped by frame 8 at 245.75, and     |          | flush, where Y is the first        |                                      |         |
+|       | pops at 248 and 249 set the fill     |          | crossing released with the new     |                                      |         |
+|       | error although both delays are       |          | delay. The specification and the   |                                      |         |
+|       | legal. The lane rejoins at the third |          | integration notes now state the    |                                      |         |
+|       | new release. Shared by release 1.0.  |          | behaviour and a workaround.        |                                      |         |
++-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
+| DR-19 | T moves from 20.0 to 19.5 with D =   | low      | The specification now says that    | lane ``phase_move`` (54.0 to 54.3:   | fixed   |
+|       | 74: above the new range, yet no fill |          | such a lane may take a fill error  | no error, model-exact).              | in 1.1  |
+|       | error and correct frames, against    |          | or stay out, that a frame that     |                                      |         |
+|       | the rule that every crossing takes   |          | passes is correct, and gives a     |                                      |         |
+|       | one.                                 |          | range that survives a move of one  |                                      |         |
+|       |                                      |          | rx period.                         |                                      |         |
++-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
+| DR-20 | Integration notes, section 5.2: with | medium   | The integration notes, the         | none (documents)                     | fixed   |
+|       | min T_k = 20.0 the notes give D =    |          | specification's section 17, the    |                                      | in 1.1  |
+|       | 75, where the check can fire in      |          | README and this review now give    |                                      |         |
+|       | every crossing.                      |          | release 1.1's rules.               |                                      |         |
++-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
+
+The review's own figures for d are -0.202 and +0.875 cycles, so its
+thresholds are 54.548 and 55.625. It found that the top of the range gives
+up a value that the check itself keeps when the fraction of min T_k is
+above about 0.46 (floor(min T_k + 0.54) + 54 would keep it), which is an
+option and not a fault. It did not step words 1 to 15 at the low end,
+bitwise mixing in a capture, loss of lock in traffic, a drifting link, the
+race between a link reset and the pointer's return to 0, or a delay change
+other than at crossing 4, and it stepped DR-17 with an orbit of 8 crossings.
+The testbenches show the DR-16 band itself only from 55.75 to 56.75, because
+a simulation without delays cannot mix old and new bits; from 56.75 up the
+lap bit catches the replacement in both releases.
