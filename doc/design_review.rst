@@ -231,7 +231,7 @@ The findings are listed below.
 | ID    | Failing case                         | Severity | Fix                                | Covered by                           | State   |
 +=======+======================================+==========+====================================+======================================+=========+
 | DR-16 | T = 19.9 and RELEASE_DELAY = 77,     | medium   | None yet. A read-pointer crossing  | Not covered: a zero-delay RTL run    | fixed   |
-|       | three values above the legal top of  |          | would close the band, but its      | cannot mix old and new bits. The     || in 1.1  |
+|       | three values above the legal top of  |          | would close the band, but its      | cannot mix old and new bits. The     | in 1.1  |
 |       | 74, with storage read delays of 500  |          | full flag, late by the pointer's   | lane's ``test=overwrite`` covers the |         |
 |       | ps on the lap bit and 200 ps on the  |          | synchronizer, fires from D - T of  | fill error above the band.           |         |
 |       | data bits, inside the 600 ps bound.  |          | about 52, inside the legal range,  |                                      |         |
@@ -245,7 +245,7 @@ The findings are listed below.
 |       | drifting early.                      |          | full, using the existing bus.      |                                      |         |
 +-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
 | DR-17 | A core reset ends just after a       | low      | None yet. Proposed: hold no frame  | Not covered.                         | fixed   |
-|       | vtx_bc0, which is ignored. Frames 0  |          | at the head, or raise no fill      |                                      || in 1.1  |
+|       | vtx_bc0, which is ignored. Frames 0  |          | at the head, or raise no fill      |                                      | in 1.1  |
 |       | and 1 wait at the head, are lapped   |          | error for it, while the crossing   |                                      |         |
 |       | and set ERRORS.fill_error of every   |          | counter is not aligned.            |                                      |         |
 |       | locked lane although D is legal.     |          |                                    |                                      |         |
