@@ -19,7 +19,7 @@ CHECK_DIR := build/checks
 comma     := ,
 
 .PHONY: help test model model-test cases bench coverage mutants bench-eco1 coverage-eco1 mutants-eco1 \
-        ci-function ci-layout ci-mutants ci-flow ci-early ci-floorplan ci-sim scan-hunt \
+        ci-function ci-function-eco1 ci-layout ci-mutants ci-flow ci-early ci-floorplan ci-sim scan-hunt \
         feeds handoff handoff-figures signoff signoff-lane signoff-top picture
 
 help:
@@ -243,20 +243,24 @@ picture: final-top
 # ============================================================================
 # The README's test command. Every step fails on its own error: a check that
 # can't run is a failure.
-# CI's checks run as two sequences side by side, each in its own order and
-# on its own pinned share of the 15 cores: the function checks (model tests,
-# the sign-off command's lock, design, bench, coverage and mutants) on
-# CI_FUNCTION_JOBS cores, and the layout and simulation checks on THREADS.
-# Neither sequence reads what the other writes. Each sequence's output is
+# CI's checks run as three sequences side by side, each in its own order and
+# on its own pinned share of the 15 cores: release 1.0's function checks
+# (model tests, the sign-off command's lock, design, bench, coverage and
+# mutants) and ECO 1's (the same checks of its configurations) on
+# CI_FUNCTION_JOBS cores each, and the layout and simulation checks on
+# THREADS. No sequence reads what another writes. Each sequence's output is
 # printed whole when it ends, and make warns that -j1 is forced in each.
-CI_FUNCTION_JOBS ?= 7
+CI_FUNCTION_JOBS ?= 4
 
 test:
-	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-function ci-layout
+	$(MAKE) --no-print-directory -j3 --output-sync=recurse ci-function ci-function-eco1 ci-layout
 	@echo "CI: all checks passed"
 
 ci-function:
 	$(MAKE) --no-print-directory -j1 model-test bench coverage ci-mutants SIGNOFF_JOBS=$(CI_FUNCTION_JOBS)
+
+ci-function-eco1:
+	$(MAKE) --no-print-directory -j1 bench-eco1 coverage-eco1 mutants-eco1 SIGNOFF_JOBS=$(CI_FUNCTION_JOBS)
 
 ci-layout:
 	$(MAKE) --no-print-directory -j1 ci-flow ci-early ci-floorplan ci-sim SIGNOFF_JOBS=$(THREADS)
