@@ -274,3 +274,18 @@ eco-replaced-final: eco-src $(CELL_MODELS_L) $(CELL_SEQ_L)
 	$(call top_bench_runs,$(ECO_SIM_DIR)/replaced_final,-nospecify,$(call eco_top_points,$(ECO_FINAL_POINTS)) \
 	    $(ECO_ALL_LANES) "bc0_missed +test=bc0_missed")
 	$(call eco_all_pass,$(ECO_SIM_DIR)/replaced_final,$(call eco_point_names,$(ECO_FINAL_POINTS)) all7_27 bc0_missed)
+
+# ============================================================================
+# Unknown control outputs of the patched top
+# ============================================================================
+ECO_XCHECK_DIR := $(ECO_SIM_DIR)/xcheck_top
+
+.PHONY: eco-xcheck-top
+
+eco-xcheck-top: eco-src
+	rm -rf $(ECO_XCHECK_DIR) && mkdir -p $(ECO_XCHECK_DIR)
+	python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" \
+	    $(ECO_SRC)/design.json | sed 's|^|$(PROJECT_DIR)/|' > $(ECO_XCHECK_DIR)/files.f
+	grep -c "build/eco/src/rtl/" $(ECO_XCHECK_DIR)/files.f
+	ls $(SRAM_MODELS) $(CELL_SEQ_KIT) $(XCHECK_BENCH) >> $(ECO_XCHECK_DIR)/files.f
+	$(call xcheck_run,$(ECO_XCHECK_DIR),)
