@@ -14,6 +14,7 @@ include tools/sim.mk
 include scripts/timing.mk
 include eco/eco.mk
 include tools/eco_sim.mk
+include tools/eco_flow.mk
 
 CHECK_DIR := build/checks
 comma     := ,
@@ -97,16 +98,18 @@ feeds: final-top
 HANDOFF_DIR := build/handoff
 
 # $(1) level
+# $(1) level, $(2) build folder (default build), $(3) hand-off folder
 define handoff_level
-	mkdir -p $(HANDOFF_DIR)/$(1)
-	cp build/$(1)/final/$(1).gds build/$(1)/final/$(1).v build/$(1)/views/$(1).lef \
-	    build/$(1)/views/$(1)_SS.lib build/$(1)/views/$(1)_TT.lib build/$(1)/views/$(1)_FF.lib \
-	    build/$(1)/orfs/results/asap7/$(1)/base/6_final.spef $(HANDOFF_DIR)/$(1)/
-	mv $(HANDOFF_DIR)/$(1)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+	mkdir -p $(or $(3),$(HANDOFF_DIR))/$(1)
+	cp $(or $(2),build)/$(1)/final/$(1).gds $(or $(2),build)/$(1)/final/$(1).v $(or $(2),build)/$(1)/views/$(1).lef \
+	    $(or $(2),build)/$(1)/views/$(1)_SS.lib $(or $(2),build)/$(1)/views/$(1)_TT.lib \
+	    $(or $(2),build)/$(1)/views/$(1)_FF.lib \
+	    $(or $(2),build)/$(1)/orfs/results/asap7/$(1)/base/6_final.spef $(or $(3),$(HANDOFF_DIR))/$(1)/
+	mv $(or $(3),$(HANDOFF_DIR))/$(1)/6_final.spef $(or $(3),$(HANDOFF_DIR))/$(1)/$(1).spef
 	cp constraints/$(1).*.sdc constraints/ocv.sdc constraints/ports.sdc constraints/scan_func.sdc \
-	    $(HANDOFF_DIR)/$(1)/
+	    $(or $(3),$(HANDOFF_DIR))/$(1)/
 	$(if $(HANDOFF_GDS_EPOCH),$(PYTHON) scripts/gds_records.py stamp --epoch $(HANDOFF_GDS_EPOCH) \
-	    $(HANDOFF_DIR)/$(1)/$(1).gds)
+	    $(or $(3),$(HANDOFF_DIR))/$(1)/$(1).gds)
 endef
 
 # The GDS writer dates the library and every cell with the time of writing,
@@ -214,16 +217,76 @@ FINAL_NETLISTS := LANE_NETLIST=$(CURDIR)/build/ctt_lane/final/ctt_lane.v \
 # RUN is checked first, by the manifest's own rule, because the manifest
 # would refuse it only after hours of layout. The + runs the check under
 # make -n as well.
-signoff:
+# $(1) steps, $(2) variables of every step
+define signoff_steps
 	+@$(PYTHON) scripts/handoff_manifest.py --run "$(RUN)" --name-only \
 	    || { echo "make signoff: set RUN to the run's name, of the form R20"; exit 1; }
-	status=0; for step in $(SIGNOFF_STEPS); do \
-	    $(MAKE) -k --no-print-directory $$step $(FINAL_NETLISTS) || { echo "make signoff: $$step failed"; status=1; }; \
+	status=0; for step in $(1); do \
+	    $(MAKE) -k --no-print-directory $$step $(2) || { echo "make signoff: $$step failed"; status=1; }; \
 	done; exit $$status
+endef
+
+# Release 1.0 as it was signed off
+signoff-release10:
+	$(call signoff_steps,$(SIGNOFF_STEPS),$(FINAL_NETLISTS))
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures
 SIGNOFF_FLAGS ?=
+
+# ============================================================================
+# Release 1.1: ECO 1 on release 1.0's layouts
+# ============================================================================
+# make signoff builds release 1.0's levels, carries ECO 1 into their
+# layouts, signs off both ECO configurations and runs the own scripts on
+# the ECO layouts and the patched RTL. The own scripts read the ECO build
+# through TIMING_BUILD and the netlist variables.
+ECO_BUILD := $(CURDIR)/build/eco
+ECO_STEP_VARS := LANE_NETLIST=$(ECO_BUILD)/ctt_lane/final/ctt_lane.v \
+                 TOP_NETLIST=$(ECO_BUILD)/ctt_top/final/ctt_top.v TIMING_BUILD=$(ECO_BUILD)
+ECO_SIGNOFF_STEPS := views-top feeds-eco1 signoff-lane-eco1 signoff-top-eco1 scan-lane scan-top \
+                     eco-xcheck-top eco-scan-load eco-scan-hunt timing-lane timing-top \
+                     hold-cells-lane hold-cells-top eco-deskew-campaign eco-deskew-campaign-final \
+                     eco-cal-latency eco-replaced-final eco-release10-fail handoff-figures-eco1
+
+.PHONY: signoff-release10 feeds-eco1 signoff-lane-eco1 signoff-top-eco1 handoff-eco1 handoff-figures-eco1
+
+signoff:
+	$(call signoff_steps,$(ECO_SIGNOFF_STEPS),$(ECO_STEP_VARS))
+
+feeds-eco1: eco-final-top
+	mkdir -p $(ECO_DIR)/feeds
+	$(PYTHON) scripts/feed_points.py --top-def $(ECO_DIR)/ctt_top/final/ctt_top.def \
+	    --lane-def $(ECO_DIR)/ctt_lane/final/ctt_lane.def \
+	    --top-out $(ECO_DIR)/feeds/ctt_top.feeds.toml --lane-out $(ECO_DIR)/feeds/ctt_lane.feeds.toml
+
+signoff-lane-eco1: eco-views-lane
+	$(SIGNOFF) run signoff/ctt_lane_eco1.toml $(SIGNOFF_FLAGS) --out build/eco/signoff/ctt_lane
+
+signoff-top-eco1: eco-final-top
+	$(SIGNOFF) run signoff/ctt_top_eco1.toml $(SIGNOFF_FLAGS) --out build/eco/signoff/ctt_top
+
+# The hand-off GDS of release 1.1 carries fixed dates, so that a rebuild
+# gives the same checksums
+ECO_HANDOFF_DIR := build/eco/handoff
+
+handoff-eco1: HANDOFF_GDS_EPOCH := 0
+handoff-eco1: eco-views-lane eco-views-top
+	rm -rf $(ECO_HANDOFF_DIR)
+	$(call handoff_level,ctt_lane,build/eco,$(ECO_HANDOFF_DIR))
+	$(call handoff_level,ctt_top,build/eco,$(ECO_HANDOFF_DIR))
+	cp constraints/macros.sdc $(ECO_HANDOFF_DIR)/ctt_top/
+	$(PYTHON) scripts/handoff_manifest.py --run "$(RUN)" $(addprefix --expect ,$(HANDOFF_EXPECT)) $(ECO_HANDOFF_DIR)
+
+ECO_HANDOFF_FIGURES := $(subst build/timing/,build/eco/timing/,$(subst build/sim/deskew,build/eco/sim/deskew,$(HANDOFF_FIGURES)))
+
+handoff-figures-eco1: handoff-eco1
+	mkdir -p $(ECO_HANDOFF_DIR)/figures
+	for file in $(ECO_HANDOFF_FIGURES); do cp $$file $(ECO_HANDOFF_DIR)/figures/$$(echo $$file | sed "s|^build/eco/||; s|/|_|g"); done
+	for run in rtl final; do \
+	    grep -h "FIGURE cal_latency_cycles" build/eco/sim/cal_latency/$$run/*.log > $(ECO_HANDOFF_DIR)/figures/cal_latency_$$run.txt || exit 1; \
+	done
+	$(PYTHON) scripts/handoff_manifest.py --run "$(RUN)" $(addprefix --expect ,$(HANDOFF_EXPECT)) $(ECO_HANDOFF_DIR)
 
 signoff-lane: views-lane
 	$(SIGNOFF) run signoff/ctt_lane.toml $(SIGNOFF_FLAGS) --out build/signoff/ctt_lane

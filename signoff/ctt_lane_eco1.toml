@@ -46,10 +46,10 @@ max    = 158
 figure = "nets_rerouted"
 max    = 591
 
-# The supply feed points are generated from the routed layouts (make feeds)
+# The supply feed points are generated from the routed layouts (make feeds-eco1)
 [[rebuilt]]
 committed = "signoff/ctt_lane.feeds.toml"
-built     = "build/feeds/ctt_lane.feeds.toml"
+built     = "build/eco/feeds/ctt_lane.feeds.toml"
 
 # ============================================================================
 # Port budgets

@@ -43,10 +43,10 @@ max    = 24
 figure = "nets_rerouted"
 max    = 88
 
-# The supply feed points are generated from the routed layouts (make feeds)
+# The supply feed points are generated from the routed layouts (make feeds-eco1)
 [[rebuilt]]
 committed = "signoff/ctt_top.feeds.toml"
-built     = "build/feeds/ctt_top.feeds.toml"
+built     = "build/eco/feeds/ctt_top.feeds.toml"
 
 # ============================================================================
 # Port budgets
@@ -177,5 +177,6 @@ model = ["rtl/macros/fakeram_256x128.v"]
 [[macro]]
 name = "ctt_lane"
 lef  = "build/eco/ctt_lane/views/ctt_lane.lef"
+report = "build/eco/signoff/ctt_lane/report.json"
 gds  = "build/eco/ctt_lane/final/ctt_lane.gds"
 lib  = { slow = "build/eco/ctt_lane/views/ctt_lane_SS.lib", typical = "build/eco/ctt_lane/views/ctt_lane_TT.lib", fast = "build/eco/ctt_lane/views/ctt_lane_FF.lib" }
