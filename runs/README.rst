@@ -54,6 +54,7 @@ R26  ctt_lane  sign-off      c72bb05, empty build folder        0         0     
 R26  ctt_top   sign-off      c72bb05, empty build folder        0         0         +3.1       n/a              0    7,345.3     r26_rebuild.rst
 R28  ctt_lane  GDS           c72bb05, routed layout of R26      n/a       n/a       n/a        n/a              n/a  n/a         r28_gds_repeat.rst
 R28  ctt_top   GDS           c72bb05, routed layout of R26      n/a       n/a       n/a        n/a              n/a  n/a         r28_gds_repeat.rst
+R29  ctt_lane  ECO 1         8cc042c, R26's layouts             +39.9     0         +8.1       0                0    5,739.2     r29_eco1.rst
 ===  ========  ============  =================================  ========  ========  =========  ===============  ===  ==========  ==========================
 
 R01 compared three values of SAMPLES at synthesis, whose own estimate of the

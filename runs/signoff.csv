@@ -12,6 +12,19 @@ ctt_lane,setup_slack_ns,0.039917
 ctt_lane,synth_cells,30931
 ctt_lane,timed_endpoints,24958
 ctt_lane,wire_length_um,164904
+ctt_lane_eco1,cell_area_um2,5739.21
+ctt_lane_eco1,core_area_um2,9414.01
+ctt_lane_eco1,die_area_um2,9850.95
+ctt_lane_eco1,excepted_endpoints,8500
+ctt_lane_eco1,exceptions,22
+ctt_lane_eco1,hold_slack_ns,0.00811
+ctt_lane_eco1,max_delays_ns,0.6
+ctt_lane_eco1,period_ns,0.891
+ctt_lane_eco1,power_mw,18.7295
+ctt_lane_eco1,setup_slack_ns,0.039916
+ctt_lane_eco1,synth_cells,31044
+ctt_lane_eco1,timed_endpoints,24958
+ctt_lane_eco1,wire_length_um,165413
 ctt_top,bench_crossing_cycles,28
 ctt_top,cell_area_um2,7345.35
 ctt_top,core_area_um2,157280
@@ -26,3 +39,17 @@ ctt_top,setup_slack_ns,0.039429
 ctt_top,synth_cells,31575
 ctt_top,timed_endpoints,29930
 ctt_top,wire_length_um,750155
+ctt_top_eco1,bench_crossing_cycles,28
+ctt_top_eco1,cell_area_um2,7347.28
+ctt_top_eco1,core_area_um2,157280
+ctt_top_eco1,die_area_um2,160998
+ctt_top_eco1,excepted_endpoints,7554
+ctt_top_eco1,exceptions,24
+ctt_top_eco1,hold_slack_ns,0.003073
+ctt_top_eco1,max_delays_ns,1.491
+ctt_top_eco1,period_ns,0.891
+ctt_top_eco1,power_mw,251.482
+ctt_top_eco1,setup_slack_ns,0.041258
+ctt_top_eco1,synth_cells,31791
+ctt_top_eco1,timed_endpoints,29930
+ctt_top_eco1,wire_length_um,751485
