@@ -55,6 +55,7 @@ R26  ctt_top   sign-off      c72bb05, empty build folder        0         0     
 R28  ctt_lane  GDS           c72bb05, routed layout of R26      n/a       n/a       n/a        n/a              n/a  n/a         r28_gds_repeat.rst
 R28  ctt_top   GDS           c72bb05, routed layout of R26      n/a       n/a       n/a        n/a              n/a  n/a         r28_gds_repeat.rst
 R29  ctt_lane  ECO 1         8cc042c, R26's layouts             +39.9     0         +8.1       0                0    5,739.2     r29_eco1.rst
+R29  ctt_top   ECO 1         8cc042c, R26's layouts             +41.3     0         +3.1       n/a              0    7,347.3     r29_eco1.rst
 ===  ========  ============  =================================  ========  ========  =========  ===============  ===  ==========  ==========================
 
 R01 compared three values of SAMPLES at synthesis, whose own estimate of the
