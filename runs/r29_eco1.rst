@@ -131,7 +131,21 @@ The clock targets of the flat block at SS passed: core_clk insertion
 classes were still running when these results were recorded, so they are
 not given here.
 
-4 Not checked
+The routed ECO top, drawn from its DEF by OpenROAD's viewer with
+``scripts/layout_picture.tcl``, is ``doc/images/ctt_top_eco1_routed.png``.
+It looks as R24's, because the ECO adds 20 cells to the top.
+
+4 CI
+====
+
+A clean-clone run of ``.ci/run`` at e2c0f63, which adds ECO 1's function
+checks as a third sequence (4, 4 and 8 cores), passed in 1,453 s (24.2 min),
+above the 20 minutes aimed at. A top DRC run of the ECO shared the machine
+for the whole run. The two top mutants checks took 1,016 s (release 1.0)
+and 1,082 s (ECO 1) and set the length. The time was not measured again on
+an idle machine.
+
+5 Not checked
 =============
 
 The release's routed timing repair of the whole top was left out, so that
