@@ -124,8 +124,9 @@ $(ECO_LANE_RESULTS)/5_route.odb: $(ECO_LANE_RESULTS)/5_1_grt.odb
 	    > $(ECO_LANE)/eco_route.log 2>&1 || (tail -30 $(ECO_LANE)/eco_route.log; false)
 	$(call report_corners,ctt_lane,5_route)
 
-# Each GDS write stamps the date, so the copy has its dates cleared and two
-# runs of the same layout give the same file.
+# Each GDS write stamps the date, so the copy gets every date set to
+# 1970-01-01, as the hand-off does, and two runs of the same layout give the
+# same file.
 ECO_LANE_FINAL := $(ECO_LANE)/final
 
 $(ECO_LANE_FINAL)/ctt_lane.gds: BUILD_DIR := $(ECO_DIR)
@@ -135,7 +136,7 @@ $(ECO_LANE_FINAL)/ctt_lane.gds: $(ECO_LANE_RESULTS)/5_route.odb
 	mkdir -p $(ECO_LANE_FINAL)
 	cp $(ECO_LANE_RESULTS)/6_final.def $(ECO_LANE_FINAL)/ctt_lane.def
 	cp $(ECO_LANE_RESULTS)/6_final.v $(ECO_LANE_FINAL)/ctt_lane.v
-	$(PYTHON) $(PROJECT_DIR)/scripts/eco_gds_dates.py $(ECO_LANE_RESULTS)/6_final.gds $@
+	$(PYTHON) $(PROJECT_DIR)/scripts/gds_records.py stamp $(ECO_LANE_RESULTS)/6_final.gds --out $@ --epoch 0
 	$(call report_corners,ctt_lane,6_final)
 
 ECO_LANE_VIEWS := $(ECO_LANE)/views
@@ -241,7 +242,7 @@ $(ECO_TOP_FINAL)/ctt_top.gds: $(ECO_TOP_RESULTS)/5_route.odb $(ECO_LANE_FINAL)/c
 	mkdir -p $(ECO_TOP_FINAL)
 	cp $(ECO_TOP_RESULTS)/6_final.def $(ECO_TOP_FINAL)/ctt_top.def
 	cp $(ECO_TOP_RESULTS)/6_final.v $(ECO_TOP_FINAL)/ctt_top.v
-	$(PYTHON) $(PROJECT_DIR)/scripts/eco_gds_dates.py $(ECO_TOP_RESULTS)/6_final.gds $@
+	$(PYTHON) $(PROJECT_DIR)/scripts/gds_records.py stamp $(ECO_TOP_RESULTS)/6_final.gds --out $@ --epoch 0
 	$(call report_corners,ctt_top,6_final)
 
 ECO_TOP_VIEWS := $(ECO_TOP)/views
