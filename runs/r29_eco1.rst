@@ -128,8 +128,26 @@ The clock targets of the flat block at SS passed: core_clk insertion
 523.1 ps and skew 89.7 ps (R24: 522.3 and 88.9 ps), each lane's rx skew
 30.1 ps, and the eight Gray buses' worst bit 416.4 ps with a spread of
 13.2 ps. The top's clock targets at FF, its flat timing and its hold
-classes were still running when these results were recorded, so they are
-not given here.
+classes ran on the same build after these results were first recorded
+(``make timing-top hold-cells-top`` with the ECO build's netlists and
+TIMING_BUILD, at commit 34d80ae), and all passed:
+
+=====================================  ===================  ==================
+Figure                                 ECO 1 (R29 build)    Release 1.0 (R24)
+=====================================  ===================  ==================
+core_clk insertion, FF                 323.0 ps             323.0 ps
+core_clk skew, FF                      55.8 ps              55.8 ps
+flat setup, worst of modes, SS         +30.3 ps (func)      +30.1 ps
+flat hold, worst of modes, FF          +3.1 ps (shift)      +3.1 ps
+flat hold, func, FF                    +5.4 ps              not listed here
+hold cells of the top                  623                  623
+=====================================  ===================  ==================
+
+The flat run's worst setup end is u_aligner.vtx_bin_q[0] at SS in function
+mode, and its worst hold end is u_map.lane_word[1][19] (scan in) at FF in
+shift mode, the same ends as release 1.0's. The hold-class report's tables
+(``build/eco/timing/hold/ctt_top_r29.rst``) equal, line for line from its
+first section on, those of release 1.0's rebuild R26.
 
 The routed ECO top, drawn from its DEF by OpenROAD's viewer with
 ``scripts/layout_picture.tcl``, is ``doc/images/ctt_top_eco1_routed.png``.
@@ -149,8 +167,7 @@ an idle machine.
 =============
 
 The release's routed timing repair of the whole top was left out, so that
-no start cell changes. The top's clock targets at FF, flat timing across the
-ECO levels and the top's hold classes were not recorded. A timed simulation of the DR-16 band, the only way to show a
+no start cell changes. A timed simulation of the DR-16 band, the only way to show a
 mixed capture, was not run. The release run of release 1.1 (``make
 signoff`` from an empty build folder, then ``--release`` on both
-configurations) has not been made.
+configurations) is R30.
