@@ -56,6 +56,8 @@ R28  ctt_lane  GDS           c72bb05, routed layout of R26      n/a       n/a   
 R28  ctt_top   GDS           c72bb05, routed layout of R26      n/a       n/a       n/a        n/a              n/a  n/a         r28_gds_repeat.rst
 R29  ctt_lane  ECO 1         8cc042c, R26's layouts             +39.9     0         +8.1       0                0    5,739.2     r29_eco1.rst
 R29  ctt_top   ECO 1         8cc042c, R26's layouts             +41.3     0         +3.1       n/a              0    7,347.3     r29_eco1.rst
+R30  ctt_lane  release       79e516e, empty build folder        +39.9     0         +8.1       0                0    5,739.2     r30_release.rst
+R30  ctt_top   release       79e516e, empty build folder        +41.3     0         +3.1       n/a              0    7,347.3     r30_release.rst
 ===  ========  ============  =================================  ========  ========  =========  ===============  ===  ==========  ==========================
 
 R01 compared three values of SAMPLES at synthesis, whose own estimate of the
