@@ -10,7 +10,12 @@ and its 13 SRAMs. The link PHYs abut the north and south edges over their lanes,
 PLL sits in a keep-out at the middle of the south edge, the vertex, APB and
 test ports face west and the candidate ports face east. The layout figures
 below are those of run R24, the whole sign-off of both levels
-(``make signoff RUN=R24``) from an empty build folder at commit 401660e.
+(``make signoff RUN=R24``) from an empty build folder at commit 401660e,
+which release 1.0 carries. Release 1.1 (ECO 1) adds 65 cells to the lane
+and 20 to the top and moves none, so its outline, pins, placement, grid and
+clock tree are release 1.0's. The figures that it changes are given in
+sections 5.2, 5.3 and 8, and its measured figures, from its release run R30,
+in the README's section on releases.
 
 1 Placement
 ===========
