@@ -141,7 +141,20 @@ R30's release 1.0 GDS found only dated header records different: 1 BGNLIB and
 18,140,103 at the top. Release 1.0's own sign-off configurations were not run
 in R30; they last ran whole in R26.
 
-6 Not checked
+6 CI
+====
+
+A clean-clone run of ``.ci/run`` at ee35b59 (release 1.1 and the first
+record commit), started at 14:43 on a machine with no other run, passed in
+1,249 s (20.8 min), 49 s above the 20 minutes aimed at. Its three sequences
+ended within three minutes of each other: the layout and simulation
+sequence at about 15:02, and the two function sequences at 15:04:00 (release
+1.0) and 15:04:17 (ECO 1), each ending with the top's mutants check, which
+took 880 s and 936 s on 4 cores. The landing CI of the previous stop, at
+34d80ae with the same checks, reported 1,108 s. No check was dropped and the
+sequences were not rebalanced, since all three already end together.
+
+7 Not checked
 =============
 
 The lock check was not run in the release clone (see section 1). R30's ECO
