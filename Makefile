@@ -13,13 +13,14 @@ include tools/equiv.mk
 include tools/sim.mk
 include scripts/timing.mk
 include eco/eco.mk
+include eco/eco2.mk
 include tools/eco_sim.mk
 include tools/eco_flow.mk
 
 CHECK_DIR := build/checks
 comma     := ,
 
-.PHONY: help test model model-test cases bench coverage mutants bench-eco1 coverage-eco1 mutants-eco1 \
+.PHONY: help test model model-test model-test-eco2 cases bench coverage mutants bench-eco1 coverage-eco1 mutants-eco1 \
         ci-function ci-function-eco1 ci-layout ci-mutants ci-flow ci-early ci-floorplan ci-sim scan-hunt \
         feeds handoff handoff-figures signoff signoff-lane signoff-top picture
 
@@ -39,6 +40,10 @@ model:
 
 model-test:
 	cd model && $(PYTHON) -m pytest -q -p no:cacheprovider test_model.py
+
+# The release schedule across RELEASE_DELAY writes, from ECO 2 on
+model-test-eco2:
+	cd model && $(PYTHON) -m pytest -q -p no:cacheprovider test_release.py
 
 cases:
 	$(PYTHON) model/gen_cases.py

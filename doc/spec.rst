@@ -253,8 +253,8 @@ which covers the largest release delay.
 The release delay D is the RELEASE_DELAY register, in core cycles. Crossing X
 is released for X >= 0 at edge R = V + 28X + D, where every lane samples
 ``aln_start`` = 1 together with ``aln_crossing`` = X mod 3564 at its port
-register. ``aln_crossing`` holds its value until the next release and resets to
-3563.
+register. ``aln_crossing`` holds its value until the release counter reaches the next
+crossing, released or not (section 8), and resets to 3563.
 
 Each lane is OUT or ALIGNED. A core reset, ``aln_flush``, loss of lock or a fill
 error puts it OUT. At a release the lane is ALIGNED for that crossing when it
@@ -649,19 +649,35 @@ first and the swap second, so that a committed row always lands in the half
 that the next swap makes active.
 
 A write of a new RELEASE_DELAY value flushes every lane and restarts the
-releases. The first crossing released with the new delay is the first Y whose
-edge V + 28Y + D lies at least 28 cycles after the last release made with the
-old delay. Crossings in between are not released and give no slot. Crossings
-already released complete with the old delay, and the crossing whose frame is
-being read at the flush is fitted with the lane flag. After an increase each
-lane rejoins at the first crossing released with the new delay. After a
-decrease the crossings skipped between the two delays are never released,
-but each lane keeps word 0 of the first of them at its head, because
-``aln_crossing`` still holds the last old crossing. The lane then rejoins at
-the third or fourth crossing released with the new delay, and if the writer
-laps the frame that it keeps, it raises a fill error although both delays
-are legal (DR-18 in the design review). A write of the current value changes
-nothing.
+releases. Crossings already released complete with the old delay, and the
+crossing whose frame is being read at the flush is fitted with the lane flag.
+Let F be the edge at which the lanes sample the flush. After an increase the
+first crossing released with the new delay is the first Y whose edge
+V + 28Y + D lies at least 28 cycles after the last release made with the old
+delay. After a decrease the first three crossings whose edges V + 28X + D
+with the new delay lie after F are not released, and Y is the fourth.
+Crossings between the last old release and Y are not released and give no
+slot. A write of the current value changes nothing.
+
+The three crossings give the lanes time to drain. A lane that was reading at
+the old delay holds up to 32 words that belong to crossings which are never
+released. It discards one a core cycle while the writer adds one every 1.75
+cycles, so its head reaches word 0 of frame Y at most 75 cycles after F,
+which is less than the 84 cycles that three crossings give. An increase adds
+no such backlog, because the lane was reading at the old pace and frame Y is
+due later than before.
+
+``aln_crossing`` is loaded with every crossing that the release counter
+reaches while running, whether it is released or not, and after a decrease
+with the crossing that the counter jumps into, one cycle after the jump. A
+lane that is OUT therefore discards the frames of crossings that are never
+released and keeps word 0 of frame Y at its head. After a write of a new legal
+D every locked lane is ALIGNED at Y without a fill error, for an increase or a
+decrease of any size. Releases 1.0 and 1.1 loaded ``aln_crossing`` only at a
+release and released the first crossing 28 cycles after the last old
+release, so after a decrease a lane kept the first skipped frame at its head,
+rejoined at the third or fourth new release and raised a fill error if the
+writer lapped that frame (DR-18 in the design review).
 
 9 Resets
 ========
