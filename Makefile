@@ -16,6 +16,7 @@ include eco/eco.mk
 include eco/eco2.mk
 include tools/eco_sim.mk
 include tools/eco_flow.mk
+include tools/eco2_fix.mk
 
 CHECK_DIR := build/checks
 comma     := ,
