@@ -110,7 +110,8 @@ period (535 ps) for its share of every path and leave the rest to the lane.
 | aln_start          | in   | 1      | core_clk  | inner  | in 535, 0 ps     | release pulse, edge R          |
 +--------------------+------+--------+-----------+--------+------------------+--------------------------------+
 | aln_crossing       | in   | 12     | core_clk  | inner  | in 535, 0 ps     | crossing number, sampled with  |
-|                    |      |        |           |        |                  | aln_start and held, reset 3563 |
+|                    |      |        |           |        |                  | aln_start, also at crossings   |
+|                    |      |        |           |        |                  | not released, reset 3563       |
 +--------------------+------+--------+-----------+--------+------------------+--------------------------------+
 | aln_read           | in   | 1      | core_clk  | inner  | in 535, 0 ps     | read strobe, 16 a crossing at  |
 |                    |      |        |           |        |                  | R + r(j)                       |

@@ -649,15 +649,18 @@ first and the swap second, so that a committed row always lands in the half
 that the next swap makes active.
 
 A write of a new RELEASE_DELAY value flushes every lane and restarts the
-releases. Crossings already released complete with the old delay, and the
-crossing whose frame is being read at the flush is fitted with the lane flag.
-Let F be the edge at which the lanes sample the flush. After an increase the
-first crossing released with the new delay is the first Y whose edge
-V + 28Y + D lies at least 28 cycles after the last release made with the old
-delay. After a decrease the first three crossings whose edges V + 28X + D
-with the new delay lie after F are not released, and Y is the fourth.
-Crossings between the last old release and Y are not released and give no
-slot. A write of the current value changes nothing.
+releases. The write is taken at one of the edges R + 50 to R + 52 of the
+calibration gap that follows a release R (section 5), and the lanes sample the
+flush three edges later, at edge F. Crossings already released complete with
+the old delay. The crossing whose frame is being read at the flush is fitted
+with the lane flag, and every lane that was ALIGNED for it sets
+ERRORS.frame_error, because it stops reading the frame. After an increase the
+first crossing released with the new delay is the first Y after the last
+crossing released with the old delay whose edge V + 28Y + D lies at least 28
+cycles after that release. After a decrease the first three crossings whose
+edges V + 28X + D with the new delay lie after F are not released, and Y is
+the fourth. Crossings between the last old release and Y are not released and
+give no slot. A write of the current value changes nothing.
 
 The three crossings give the lanes time to drain. A lane that was reading at
 the old delay holds up to 32 words that belong to crossings which are never
