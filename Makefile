@@ -15,6 +15,7 @@ include scripts/timing.mk
 include eco/eco.mk
 include eco/eco2.mk
 include tools/eco_sim.mk
+include tools/eco2_sim.mk
 include tools/eco_flow.mk
 include tools/eco2_fix.mk
 
