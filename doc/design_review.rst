@@ -317,13 +317,13 @@ named are the release 1.1 runs of the testbench description, section 6.
 |       |                                      |          | errors only once the crossing      | release 1.0.                         | in 1.1  |
 |       |                                      |          | counter is aligned (top).          |                                      |         |
 +-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
-| DR-18 | T = 20.0 and D from 74 to 55: frame  | low      | None yet. Proposed: drive          | Not covered.                         | open    |
-|       | 6 is skipped but kept at the head,   |          | aln_crossing to Y - 1 with the     |                                      |         |
-|       | lapped by frame 8 at 245.75, and     |          | flush, where Y is the first        |                                      |         |
-|       | pops at 248 and 249 set the fill     |          | crossing released with the new     |                                      |         |
-|       | error although both delays are       |          | delay. The specification and the   |                                      |         |
-|       | legal. The lane rejoins at the third |          | integration notes now state the    |                                      |         |
-|       | new release. Shared by release 1.0.  |          | behaviour and a workaround.        |                                      |         |
+| DR-18 | T = 20.0 and D from 74 to 55: frame  | low      | ECO 2 (section 6): after a         | top ``delay_change`` (12 runs),      | RTL     |
+|       | 6 is skipped but kept at the head,   |          | decrease the first three crossings | which fails every decrease on        | fixed,  |
+|       | lapped by frame 8 at 245.75, and     |          | after the flush are not released,  | release 1.1.                         | layout  |
+|       | pops at 248 and 249 set the fill     |          | and aln_crossing follows every     |                                      | open    |
+|       | error although both delays are       |          | crossing that the release counter  |                                      |         |
+|       | legal. The lane rejoins at the third |          | reaches (specification, section    |                                      |         |
+|       | new release. Shared by release 1.0.  |          | 8).                                |                                      |         |
 +-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
 | DR-19 | T moves from 20.0 to 19.5 with D =   | low      | The specification now says that    | lane ``phase_move`` (54.0 to 54.3:   | fixed   |
 |       | 74: above the new range, yet no fill |          | such a lane may take a fill error  | no error, model-exact).              | in 1.1  |
@@ -349,3 +349,66 @@ other than at crossing 4, and it stepped DR-17 with an orbit of 8 crossings.
 The testbenches show the DR-16 band itself only from 55.75 to 56.75, because
 a simulation without delays cannot mix old and new bits; from 56.75 up the
 lap bit catches the replacement in both releases.
+
+6 Review of ECO 2
+=================
+
+ECO 2 fixes DR-18 in the top's aligner (the specification, sections 4.3 and
+8). A review that had no part in the change took the requirements, the
+changed sections and the patched RTL, and ran its own zero-delay RTL bench
+in Verilator: the patched aligner, all eight lanes, link models at exactly
+16/28 of the core clock and the register file's gap timing. The bench
+reproduced DR-18 on release 1.1, where all 2,709 decreases at T = 20.3
+failed. It ran on the first form of the fix, which gated the release with the
+skip count. The final form holds the release age at 0 instead, so that the
+release itself keeps release 1.1's logic, and it was run on a subset: 13,088
+of the sweep's cases, the 280 phase cases and the k-induction proof, all
+passing. It found no functional fault. After every legal write that the
+register interface can produce, every locked lane was ALIGNED at the first
+new release without a fill error.
+
+=========================================  ==============================================  ========
+Case                                       Outcome                                         Fault
+=========================================  ==============================================  ========
+Every pair of legal D at eight values of   Aligned at Y, no fill error, good frames from   none
+T and all three gap edges (48,762 runs),   Y on.
+decreases by 1 and by 48, increases and
+the current value
+Lanes 0 to 24 words apart (1,018 runs)     As above.                                       none
+Write at every phase of the crossing       As above.                                       none
+(280 runs), orbit wrap (8 runs)
+Write while a lane is OUT, link reset in   The reset lane rejoins later without a fill     none
+the same crossing (605 runs)               error.
+Core reset around a write and inside the   As above, one orbit of resets.                  none
+skipped crossings (378 runs)
+Two writes within 28 cycles, resync with   Not reachable through the register interface,   none
+a write                                    whose writes lie at least 67 cycles apart.
+                                           Forced (1,089 runs): aligned at the first
+                                           release after the last flush.
+Release 1.1's behaviour outside a write    Proved by k-induction: without a delay          none
+                                           restart the release and skip logic equal
+                                           release 1.1's. Lockstep runs of resync, core
+                                           reset and link reset gave equal logs.
+Increase of 28 or more                     The first text of section 8 named a crossing    fixed
+                                           already released.
+The 75-cycle figure of section 8           It bounds the catch-up with the writer, not     fixed
+                                           the arrival of word 0 of frame Y (F + 94 in
+                                           one case, release at F + 96).
+Frame error of the crossing cut off        A write taken at R + 52 flushes after word 15,  fixed
+                                           so that frame is good.
+Write taken at V to V + 2                  The gap is open before crossing 0, and the      fixed
+                                           write only sets the first release's delay.
+Other documents                            The integration notes, this review and the      fixed
+                                           README still gave release 1.1's behaviour.
+=========================================  ==============================================  ========
+
+The four text faults were fixed in the specification, the integration notes,
+this review and the README. The review did not run gate-level or timed
+simulation, the full top with its candidate slots, the project's own
+simulator runs or link resets that move the clock phase, and it did not
+review the reference model's release schedule or sections 4.1, 4.2, 4.4 and
+4.5 beyond the replaced-word threshold. The project's own runs of the top
+testbench's ``delay_change`` case (12 runs, ``make eco2-dr18``) pass on
+ECO 2's RTL, and every decrease among them fails on release 1.1's
+(``make eco2-dr18-release11``).
+

@@ -650,25 +650,33 @@ that the next swap makes active.
 
 A write of a new RELEASE_DELAY value flushes every lane and restarts the
 releases. The write is taken at one of the edges R + 50 to R + 52 of the
-calibration gap that follows a release R (section 5), and the lanes sample the
-flush three edges later, at edge F. Crossings already released complete with
-the old delay. The crossing whose frame is being read at the flush is fitted
-with the lane flag, and every lane that was ALIGNED for it sets
-ERRORS.frame_error, because it stops reading the frame. After an increase the
-first crossing released with the new delay is the first Y after the last
-crossing released with the old delay whose edge V + 28Y + D lies at least 28
-cycles after that release. After a decrease the first three crossings whose
-edges V + 28X + D with the new delay lie after F are not released, and Y is
-the fourth. Crossings between the last old release and Y are not released and
-give no slot. A write of the current value changes nothing.
+calibration gap that follows a release R (section 5), and the lanes sample
+the flush three edges later, at edge F. Crossings already released complete
+with the old delay. The last of them, L, is released at R + 28. With a write
+taken at R + 50 or R + 51 the flush comes before word 15 of frame L is
+popped, so that crossing is fitted with the lane flag and every lane that was
+ALIGNED for it sets ERRORS.frame_error. With a write taken at R + 52 its
+frame is complete and good.
+
+After an increase the first crossing released with the new delay is the first
+Y after L whose edge V + 28Y + D lies at least 28 cycles after the release of
+L. After a decrease the first three crossings whose edges V + 28X + D with
+the new delay lie after F are not released, and Y is the fourth. Crossings
+between L and Y are not released and give no slot. A write of the current
+value changes nothing. The gap is also open in the first cycles after V,
+before crossing 0 is released. A write taken there only sets the delay of
+the first release, so crossing 0 is released at V + D with the new D and
+nothing is skipped.
 
 The three crossings give the lanes time to drain. A lane that was reading at
 the old delay holds up to 32 words that belong to crossings which are never
 released. It discards one a core cycle while the writer adds one every 1.75
-cycles, so its head reaches word 0 of frame Y at most 75 cycles after F,
-which is less than the 84 cycles that three crossings give. An increase adds
-no such backlog, because the lane was reading at the old pace and frame Y is
-due later than before.
+cycles, so its discards catch up with the writer at most 75 cycles after F.
+From then on each word is discarded as it arrives, and word 0 of frame Y
+waits at the head from the cycle after it is written. Its release comes at
+least 85 cycles after F, and a legal D puts that word in the head register in
+time, as for any release. An increase adds no such backlog, because the lane
+was reading at the old pace and frame Y is due later than before.
 
 ``aln_crossing`` is loaded with every crossing that the release counter
 reaches while running, whether it is released or not, and after a decrease

@@ -68,3 +68,10 @@ def test_two_writes_keep_the_skip():
     assert first.delay == 60
     skipped = [event for event in events if first_flush < event.edge < first.edge]
     assert len(skipped) == 3 and not any(event.released for event in skipped)
+
+
+def test_write_before_the_first_release():
+    # The gap is open in the first cycles after V
+    events = release_schedule(V, 74, [(V + 4, 40)], V + 40 + CYCLES * 6)
+    assert released(events)[0] == (V + 40, 0)
+    assert all(event.released for event in events)

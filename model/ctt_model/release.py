@@ -19,7 +19,8 @@ def release_schedule(v_edge, delay, writes, end):
     (flush_edge, new_delay) in edge order, where flush_edge is the edge F at
     which the lanes sample the flush. Edges are those of the lanes' port
     registers, so a released crossing X has aln_start at edge V + 28X + D.
-    A write of the value in force is no write and is left out.
+    A write of the value in force is no write and is left out, and a write
+    before the first release only sets the delay of that release.
     """
     events = []
     last_release = None
@@ -39,7 +40,7 @@ def release_schedule(v_edge, delay, writes, end):
             flush, new_delay = pending.pop(0)
             if new_delay == delay:
                 continue
-            if new_delay < delay:
+            if new_delay < delay and last_release is not None:
                 # The counter jumps to the new delay's position at the flush
                 crossing = last_crossing + 1
                 while edge_of(crossing, new_delay) <= flush:
