@@ -22,7 +22,7 @@ include tools/eco2_fix.mk
 CHECK_DIR := build/checks
 comma     := ,
 
-.PHONY: help test model model-test model-test-eco2 cases bench coverage mutants bench-eco1 coverage-eco1 mutants-eco1 \
+.PHONY: help test model model-test model-test-eco2 lane-unchanged-eco2 lane-unchanged-eco2-bad bench-eco2 coverage-eco2 mutants-eco2 ci-function-eco2 cases bench coverage mutants bench-eco1 coverage-eco1 mutants-eco1 \
         ci-function ci-function-eco1 ci-layout ci-mutants ci-flow ci-early ci-floorplan ci-sim scan-hunt \
         feeds handoff handoff-figures signoff signoff-lane signoff-top picture
 
@@ -86,6 +86,38 @@ coverage-eco1: eco-src
 mutants-eco1: eco-src
 	$(call signoff_only,ctt_lane_eco1,mutants,ctt_lane_eco1-mutants)
 	$(call signoff_only,ctt_top_eco1,mutants,ctt_top_eco1-mutants)
+
+# ECO 2 changes only the top's aligner. No patch of ECO 2 may touch a lane
+# source, so that the lane's checks of ECO 1 stand for both.
+ECO2_LANE_SOURCES = $(shell python3 -c "import json, sys; \
+                    print(' '.join(json.load(open(sys.argv[1]))['files']))" designs/ctt_lane.json)
+LANE_ECO2_PATCHES ?= $(sort $(wildcard $(PROJECT_DIR)/eco/eco2_*.patch))
+
+lane-unchanged-eco2:
+	test -n "$(LANE_ECO2_PATCHES)"
+	sed -n 's#^+++ b/##p' $(LANE_ECO2_PATCHES) | sort -u > $(BUILD_DIR)/eco2_patched_files.txt
+	test -s $(BUILD_DIR)/eco2_patched_files.txt
+	if grep -x -F $(addprefix -e ,$(ECO2_LANE_SOURCES)) $(BUILD_DIR)/eco2_patched_files.txt; then \
+	    echo "ECO 2's patches change the lane sources above"; false; fi
+	@echo "ECO 2's patches touch no lane source"
+
+# A copy of the RTL patch that also names lane_unpack.sv must fail
+lane-unchanged-eco2-bad:
+	mkdir -p $(BUILD_DIR)/eco2_bad
+	cp $(PROJECT_DIR)/eco/eco2_rtl.patch $(BUILD_DIR)/eco2_bad/eco2_rtl.patch
+	printf '%s\n' '--- a/rtl/lane_unpack.sv' '+++ b/rtl/lane_unpack.sv' >> $(BUILD_DIR)/eco2_bad/eco2_rtl.patch
+	if $(MAKE) --no-print-directory lane-unchanged-eco2 LANE_ECO2_PATCHES=$(BUILD_DIR)/eco2_bad/eco2_rtl.patch; then \
+	    echo "the lane check passed a patch of a lane source"; false; fi
+	@echo "the lane check failed the patch of a lane source as it must"
+
+bench-eco2: eco2-src
+	$(call signoff_only,ctt_top_eco2,lock$(comma)design$(comma)bench,ctt_top_eco2-bench)
+
+coverage-eco2: eco2-src
+	$(call signoff_only,ctt_top_eco2,coverage,ctt_top_eco2-coverage)
+
+mutants-eco2: eco2-src
+	$(call signoff_only,ctt_top_eco2,mutants,ctt_top_eco2-mutants)
 
 
 # ============================================================================
@@ -313,17 +345,18 @@ picture: final-top
 # ============================================================================
 # The README's test command. Every step fails on its own error: a check that
 # can't run is a failure.
-# CI's checks run as three sequences side by side, each in its own order and
-# on its own pinned share of the 15 cores: release 1.0's function checks
-# (model tests, the sign-off command's lock, design, bench, coverage and
-# mutants) and ECO 1's (the same checks of its configurations) on
-# CI_FUNCTION_JOBS cores each, and the layout and simulation checks on
-# THREADS. No sequence reads what another writes. Each sequence's output is
-# printed whole when it ends, and make warns that -j1 is forced in each.
+# CI's checks run as four sequences side by side, each in its own order and
+# on its own share of the 15 cores: release 1.0's function checks (model
+# tests, the sign-off command's lock, design, bench, coverage and mutants),
+# ECO 1's and ECO 2's (the same checks of their configurations, and ECO 2's
+# simulator runs) on CI_FUNCTION_JOBS cores each, and the layout and
+# simulation checks on THREADS. No sequence reads what another writes. Each
+# sequence's output is printed whole when it ends, and make warns that -j1 is
+# forced in each.
 CI_FUNCTION_JOBS ?= 4
 
 test:
-	$(MAKE) --no-print-directory -j3 --output-sync=recurse ci-function ci-function-eco1 ci-layout
+	$(MAKE) --no-print-directory -j4 --output-sync=recurse ci-function ci-function-eco1 ci-function-eco2 ci-layout
 	@echo "CI: all checks passed"
 
 ci-function:
@@ -331,6 +364,11 @@ ci-function:
 
 ci-function-eco1:
 	$(MAKE) --no-print-directory -j1 bench-eco1 coverage-eco1 mutants-eco1 SIGNOFF_JOBS=$(CI_FUNCTION_JOBS)
+
+# ECO 2's function checks are the top's, with its simulator runs
+ci-function-eco2:
+	$(MAKE) --no-print-directory -j1 model-test-eco2 lane-unchanged-eco2 lane-unchanged-eco2-bad \
+	    bench-eco2 coverage-eco2 mutants-eco2 eco2-sim SIGNOFF_JOBS=$(CI_FUNCTION_JOBS)
 
 ci-layout:
 	$(MAKE) --no-print-directory -j1 ci-flow ci-early ci-floorplan ci-sim SIGNOFF_JOBS=$(THREADS)

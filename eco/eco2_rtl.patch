@@ -1,6 +1,6 @@
 --- a/rtl/top_aligner.sv
 +++ b/rtl/top_aligner.sv
-@@ -193,7 +193,31 @@
+@@ -193,7 +193,32 @@
  
      // A shorter delay can bring a crossing start closer than 28 cycles to the
      // last release, and that crossing is not released
@@ -11,12 +11,13 @@
 +    logic       jump_q;
 +
 +    assign crossing_edge = running & (release_phase == 5'd0);
-+    assign release_now   = crossing_edge & (release_age >= 5'(PHASE_LAST)) & (skip_count == 2'd0);
++    assign release_now   = crossing_edge & (release_age >= 5'(PHASE_LAST));
 +    assign jump          = delay_restart & (lag <= 11'sd0);
 +
 +    // After a shorter delay the lanes drain up to a buffer of frames that will
-+    // never be released, which takes them up to 75 cycles. The first three
-+    // crossing starts after the jump are therefore not released either.
++    // never be released, which takes them up to 75 cycles. The release age
++    // is therefore held at 0 from the jump through the next three crossing
++    // starts, so none of them is released.
 +    always_ff @(posedge clk) begin
 +        if (!rst_n) begin
 +            skip_count <= '0;
@@ -33,7 +34,16 @@
  
      // The restart waits one cycle so that restart_delay holds the new value
      always_ff @(posedge clk) begin
-@@ -302,10 +326,12 @@
+@@ -265,7 +290,7 @@
+     always_ff @(posedge clk) begin
+         if (!rst_n) begin
+             release_age <= '1;
+-        end else if (release_now) begin
++        end else if (release_now || jump || skip_count != 2'd0) begin
+             release_age <= '0;
+         end else if (release_age != '1) begin
+             release_age <= release_age + 5'd1;
+@@ -302,10 +327,12 @@
          end
      end
  
