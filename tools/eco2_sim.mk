@@ -17,6 +17,8 @@ eco2_files = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json, sys; \
              print(' '.join(json.load(open(sys.argv[1]))['files']))" $(ECO2_SRC)/$(1)))
 
 ECO2_RTL_FILES  = $(call eco2_files,design.json)
+ECO2_RTL11_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json, sys; \
+                   print(' '.join(json.load(open(sys.argv[1]))['files']))" $(ECO2_SRC11)/design.json))
 ECO2_GATE_FILES = $(PROJECT_DIR)/rtl/ctt_pkg.sv $(CELL_MODELS_R) $(CELL_MODELS_L) $(CELL_SEQ_KIT) \
                   $(CELL_SEQ_L) $(CELL_EMPTY) $(ECO2_LANE_NETLIST) $(ECO2_TOP_NETLIST)
 
@@ -89,9 +91,9 @@ eco2-dr18: eco2-src
 	$(call eco_all_pass,$(ECO2_DR18_DIR)/rtl,$(call eco_point_names,$(ECO2_DR18_POINTS)))
 
 # ECO 2's bench on release 1.1's RTL, kept going after the first failure
-eco2-dr18-release11: eco-src eco2-src
-	$(call eco2_top_files,$(ECO2_DR18_DIR)/release11,$(ECO_RTL_FILES) $(CELL_SEQ_KIT))
-	grep -c "build/eco/src/rtl/" $(ECO2_DR18_DIR)/release11/files.f
+eco2-dr18-release11: eco2-src11 eco2-src
+	$(call eco2_top_files,$(ECO2_DR18_DIR)/release11,$(ECO2_RTL11_FILES) $(CELL_SEQ_KIT))
+	grep -c "build/eco2/src11/rtl/top_aligner.sv" $(ECO2_DR18_DIR)/release11/files.f
 	$(call top_bench_runs,$(ECO2_DR18_DIR)/release11,, \
 	    $(call eco2_dr18_runs,$(filter $(addsuffix :%,$(ECO2_DR18_DROPS)),$(ECO2_DR18_POINTS)),+keep_going))
 	$(call eco_all_fail,$(ECO2_DR18_DIR)/release11,$(ECO2_DR18_DROPS),$(ECO2_DR18_EARLY))
@@ -99,8 +101,8 @@ eco2-dr18-release11: eco-src eco2-src
 	@echo "release 1.1 released too early after every listed decrease, and lapped the kept frame in the review's case"
 
 # Every point on release 1.1, for the record only
-eco2-dr18-release11-record: eco-src eco2-src
-	$(call eco2_top_files,$(ECO2_DR18_DIR)/release11_record,$(ECO_RTL_FILES) $(CELL_SEQ_KIT))
+eco2-dr18-release11-record: eco2-src11 eco2-src
+	$(call eco2_top_files,$(ECO2_DR18_DIR)/release11_record,$(ECO2_RTL11_FILES) $(CELL_SEQ_KIT))
 	$(call top_bench_runs,$(ECO2_DR18_DIR)/release11_record,,$(call eco2_dr18_runs,$(ECO2_DR18_POINTS),+keep_going)) \
 	    | sort -V
 
