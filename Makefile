@@ -305,6 +305,29 @@ signoff-lane-eco1: eco-views-lane
 signoff-top-eco1: eco-final-top
 	$(SIGNOFF) run signoff/ctt_top_eco1.toml $(SIGNOFF_FLAGS) --out build/eco/signoff/ctt_top
 
+# ============================================================================
+# Release 1.2 (ECO 2)
+# ============================================================================
+# The power grid is release 1.1's at both levels, so the feed points come
+# from the spare layouts.
+.PHONY: feeds-eco2 signoff-lane-eco2 signoff-top-eco2-spares signoff-top-eco2
+
+feeds-eco2: eco2-spares
+	mkdir -p $(ECO2_DIR)/feeds
+	$(PYTHON) scripts/feed_points.py --top-def $(ECO2_DIR)/ctt_top/final/ctt_top.def \
+	    --lane-def $(ECO2_DIR)/ctt_lane/final/ctt_lane.def \
+	    --top-out $(ECO2_DIR)/feeds/ctt_top.feeds.toml --lane-out $(ECO2_DIR)/feeds/ctt_lane.feeds.toml
+
+signoff-lane-eco2: eco2-views-lane feeds-eco2
+	$(SIGNOFF) run signoff/ctt_lane_eco2.toml $(SIGNOFF_FLAGS) --out $(ECO2_DIR)/signoff/ctt_lane
+
+# The top's spare stage against release 1.1's top, in a folder of its own
+signoff-top-eco2-spares: eco2-spares
+	$(call signoff_only,ctt_top_eco2_spares,frozen$(comma)goals,ctt_top_eco2_spares)
+
+signoff-top-eco2: eco2-fix-top feeds-eco2
+	$(SIGNOFF) run signoff/ctt_top_eco2.toml $(SIGNOFF_FLAGS) --out $(ECO2_DIR)/signoff/ctt_top
+
 # The hand-off GDS of release 1.1 carries fixed dates, so that a rebuild
 # gives the same checksums
 ECO_HANDOFF_DIR := build/eco/handoff

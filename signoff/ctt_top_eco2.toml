@@ -17,7 +17,7 @@ gds   = "build/eco2/ctt_top/fix/ctt_top.gds"
 # layout: pins of existing cells are rewired and no cell is added, removed,
 # moved or resized, so the base layers and the fill stay as they are.
 [frozen]
-start  = "build/eco2/ctt_top/spares/ctt_top.def"
+start  = "build/eco2/ctt_top/final/ctt_top.def"
 keep   = ["ports", "pins", "pin_order", "outline", "base_layers"]
 reason = "Metal-only ECO on the spare layout"
 
@@ -164,5 +164,5 @@ model = ["rtl/macros/fakeram_256x128.v"]
 name = "ctt_lane"
 lef  = "build/eco2/ctt_lane/views/ctt_lane.lef"
 report = "build/eco2/signoff/ctt_lane/report.json"
-gds  = "build/eco2/ctt_lane/spares/ctt_lane.gds"
+gds  = "build/eco2/ctt_lane/final/ctt_lane.gds"
 lib  = { slow = "build/eco2/ctt_lane/views/ctt_lane_SS.lib", typical = "build/eco2/ctt_lane/views/ctt_lane_TT.lib", fast = "build/eco2/ctt_lane/views/ctt_lane_FF.lib" }
