@@ -17,6 +17,7 @@ include eco/eco2.mk
 include tools/eco_sim.mk
 include tools/eco2_sim.mk
 include tools/eco_flow.mk
+include tools/eco2_flow.mk
 include tools/eco2_fix.mk
 
 CHECK_DIR := build/checks
