@@ -890,6 +890,65 @@ east   candidates                                                     34
 The core_clk pin is the PLL pin beside the keep-out. Each lane has 35 pins on
 its outer edge and, at SAMPLES = 5, 285 on its inner edge.
 
+11.5 Spare cells
+----------------
+
+Both levels carry spare cells from release 1.2 on, so that a later fix can be
+made in metal only. Every spare is named with the prefix ``spare_`` and stands
+in a group with one TIELOx1 cell, whose net ties every input of the group,
+the flop's clock, data, scan-enable and scan-in pins included. Outputs are
+left open. Spares and tie nets are dont_touch and fixed, the flops are on no
+clock tree and no scan chain, and timing repair never sees them. A group holds
+the cells below, all RVT.
+
+=======================  ==========  ===================================
+Cell                     Count       Use
+=======================  ==========  ===================================
+INVx1, NAND2x1, NOR2x1   2 each      logic
+AND2x2, OR2x2            1 each      logic
+AOI22x1, OAI22x1         1 each      logic, a mux with an inverter
+XOR2x1, XNOR2x1          1 each      logic, adders and compares
+BUFx2                    2           hold and drive
+SDFHx1                   1           register, reset made in gates
+TIELOx1                  1           tie
+=======================  ==========  ===================================
+
+The mix was set against the fixes that the block has needed, each mapped onto
+these types gate by gate (``scripts/eco_spares.py``). ECO 1's lane cone of 48
+cells maps onto 141 spares (58 AND2, 51 OR2, 14 XOR2, 13 INV, 2 NOR2, 2
+XNOR2, 1 OAI22), its top cone onto 8 AND2, and the first mapping of DR-18's
+fix at the top onto 80 gates (44 AND2, 13 OR2, 13 NOR2, 6 INV, 1 NAND2) and
+3 flops. Each level holds every type at least 1.36 times over the largest of
+these needs.
+
+A spare joins its logic by metal alone, out to the spare and back, so the
+path through it gains the delay of that wire driven by an X1 spare. The
+length L of that round trip is bounded by half of the level's SS setup
+margin, using the platform's signal wire (32.32 ohm and 0.1733 fF a micron)
+and the steepest SS drive of INVx1 and NAND2x1 between 1.44 and 5.76 fF
+(6.54 kOhm), with the Elmore delay Rd c L + r c L^2 / 2. A register must then
+lie within L/2 of a group holding each type, which a square grid of pitch
+L/sqrt(2) gives.
+
+=============================  ==========  ==========
+Figure                         ctt_lane    ctt_top
+=============================  ==========  ==========
+SS setup margin (release 1.1)  39.9 ps     41.3 ps
+L, out and back                16.90 um    17.47 um
+reach L/2                      8.45 um     8.74 um
+grid pitch                     11.32 um    12.25 um
+groups on the grid             77          558
+extra groups                   2           2
+spare cells                    1,264       8,960
+=============================  ==========  ==========
+
+The grid pitch spans the core with the fewest points that keep within
+L/sqrt(2). One extra group stands at the centre of each unit most likely to
+change: the elastic buffer's read side and the unpacker in the lane, the
+aligner and the APB registers at the top. Grid points on macros and
+blockages are dropped. Section 15 and the README give the measured reach,
+area and leakage of the spare layouts.
+
 12 Clock distribution
 =====================
 
