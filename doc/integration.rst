@@ -91,7 +91,7 @@ box is 55 x 50 um, from x = 266.528 to 321.528 um and y = 0 to 50 um in run
 R24. No cell of the block is placed in it, and signal routing is blocked on
 M1 to M7. Only the block's supply straps on M5 to M9 and their vias run over
 it, so the PLL's own metal must stay on M1 to M4 inside the box. The block's
-abstract does not show the box as free (section 8.6).
+abstract does not show the box as free (section 8.7).
 
 The core_clk pin is the PLL pin. It stands on the south edge at
 x = 263.532 um on M5, in the 3 um between lane 5 and the keep-out, where the
@@ -308,7 +308,7 @@ spread between the bits of one bus     100 ps                  13.3 ps      5.9 
 The port budgets of the functional mode are listed below, as input and
 output delays in the clock's own domain (the interface specification,
 section 2). Every budget other than the link budgets counts from the mean
-clock arrival at the block's port registers (section 8.5).
+clock arrival at the block's port registers (section 8.6).
 
 ====================================  ========  =====================  ================  =================
 Ports                                 Clock     Reference              Input (max, min)  Output (max, min)
@@ -446,7 +446,9 @@ the calibration gap. It flushes every lane and restarts the releases, and
 crossings between the last old release and the first new one give no candidate
 slot. After an increase each lane rejoins at the first crossing released with
 the new delay. After a decrease it rejoins at the third or fourth and may
-raise a fill error (section 8.4). Its fits carry the lane flag until its
+raise a fill error in releases 1.0 and 1.1 (section 8.4). From ECO 2 on the
+first three crossings after the flush are not released and every lane
+rejoins at the fourth. A rejoining lane's fits carry the lane flag until its
 history is valid again. The phase of each rx clock moves at every link reset
 (the specification, section 2.1), so T_k can change after a link reset, and
 the range must hold for the new values.
@@ -635,7 +637,7 @@ constraints                             the mode, crossing and reset constraints
 ======================================  =========================================
 
 The constraints need one file that the hand-off does not contain
-(section 8.5).
+(section 8.6).
 
 8 Known limits
 ==============
@@ -662,9 +664,10 @@ drops rest on that power and on the bump positions of section 2.2.
 .. pending: one row for each key of signoff/pending
 
 The sign-off pending list is empty at run R24, so no check of release 1.0
-stands open. Release 1.1 is the ECO of section 8.4 and is not yet signed
-off. The review findings below give the state of each release and the
-workarounds that the chip team must keep to.
+stands open. Release 1.1 is the ECO of section 8.4, signed off in run R30.
+Release 1.2 adds spare cells and DR-18's fix and is not yet signed off. The
+review findings below give the state of each release and the workarounds
+that the chip team must keep to.
 
 8.4 Review findings
 -------------------
@@ -716,12 +719,36 @@ DR-18 concerns a lower RELEASE_DELAY written in traffic. The crossings
 skipped between the two delays are never released, but each lane keeps the
 first of them at its head, so it rejoins only at the third or fourth
 crossing released with the new delay, and it raises a fill error if the
-writer laps that frame. ERRORS must therefore be cleared after a decrease,
-once STATUS.aligned shows every lane aligned, and candidates are used from
-the fourth crossing released with the new delay on. The finding rests on
-the review's stepping of the specification and is open in both releases.
+writer laps that frame. With releases 1.0 and 1.1, ERRORS must therefore be
+cleared after a decrease, once STATUS.aligned shows every lane aligned, and
+candidates are used from the fourth crossing released with the new delay
+on. The top testbench shows it on release 1.1's RTL for every decrease that
+it steps. ECO 2, for release 1.2, fixes it in the aligner: after a decrease
+the first three crossings after the flush are not released and every lane
+is aligned at the fourth without a fill error (the specification, section
+8). Release 1.2 carries the fix in metal only on the top's spare cells, and
+its layout is not yet signed off.
 
-8.5 Hand-off constraints
+8.5 Spare cells and later fixes
+-------------------------------
+
+From release 1.2 on, both levels hold spare cells in groups named
+``spare_gNN_TYPE_K`` with one tie cell each (the specification, section
+11.5): 79 groups in the lane and 560 at the top. A later fix at either
+level is made in metal only by the same stages as DR-18's. The new RTL goes
+in a patch in ``eco/`` applied after the earlier ones, the level is
+synthesized from it, and ``scripts/eco_spares.py`` cuts the fix from that
+netlist, maps it onto the free spares nearest to the logic that it joins and
+writes the connections. ``flow/eco2/metal.tcl`` makes them and routes the
+touched nets in the router's incremental mode, with no antenna diode and the
+fill unchanged, and the sign-off configuration then checks the base layers
+against the spare layout. A fix that the free spares cannot hold, or whose
+paths miss timing, needs a corrected spare plan and a new all-layer stage.
+The first metal-only run of DR-18 (run R32) used 80 spare gates and 3 spare
+flops at the top and missed setup, so the spares that remain after DR-18
+will be given with its final run.
+
+8.6 Hand-off constraints
 ------------------------
 
 ``make handoff`` copies the constraint files of each level as they stand in
@@ -765,7 +792,7 @@ The port drivers and loads of the constraints are the block's own
 assumptions, and the chip team replaces them with its own. The timing views
 of section 7.4 need none of these files.
 
-8.6 Views and checks
+8.7 Views and checks
 --------------------
 
 The points below limit what the hand-off views and the sign-off cover.
