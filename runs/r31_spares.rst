@@ -49,7 +49,10 @@ for the top), with the spare flops excepted from the clock-tree and logic
 items because they are new registers. The lane's whole sign-off run of the
 spare layout passed every check but the record, which had no row yet for
 the new configuration: setup +40.1 ps, hold +8.3 ps, 18.73 mW, cell area
-5,882 um2 (sign-off's figures). It was run again with ``--record``.
+5,882 um2 (sign-off's figures). Run again with ``--record`` (``make
+signoff-lane-eco2 SIGNOFF_FLAGS="-j 8 --record"``, 14 minutes), it ended in
+SIGNOFF PASS ctt_lane_eco2 with 29 checks passed and the same figures, which
+are now in ``runs/signoff.csv``.
 
 2 What went wrong and was changed
 =================================

@@ -25,6 +25,19 @@ ctt_lane_eco1,setup_slack_ns,0.039916
 ctt_lane_eco1,synth_cells,31044
 ctt_lane_eco1,timed_endpoints,24958
 ctt_lane_eco1,wire_length_um,165413
+ctt_lane_eco2,cell_area_um2,5882.04
+ctt_lane_eco2,core_area_um2,9414.01
+ctt_lane_eco2,die_area_um2,9850.95
+ctt_lane_eco2,excepted_endpoints,8500
+ctt_lane_eco2,exceptions,22
+ctt_lane_eco2,hold_slack_ns,0.008297
+ctt_lane_eco2,max_delays_ns,0.6
+ctt_lane_eco2,period_ns,0.891
+ctt_lane_eco2,power_mw,18.7323
+ctt_lane_eco2,setup_slack_ns,0.04011
+ctt_lane_eco2,synth_cells,31044
+ctt_lane_eco2,timed_endpoints,24958
+ctt_lane_eco2,wire_length_um,166202
 ctt_top,bench_crossing_cycles,28
 ctt_top,cell_area_um2,7345.35
 ctt_top,core_area_um2,157280
