@@ -32,6 +32,8 @@ import tempfile
 from collections import defaultdict
 from pathlib import Path
 
+import numpy as np
+
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import eco_cones as ec                                   # noqa: E402
 
@@ -362,6 +364,67 @@ class Patch:
     def same_value(self, new_net, old_net):
         return ec.key(self.new_values[new_net]) == ec.key(self.routed_values[old_net])
 
+    def prepare_resubstitution(self, depth=10, limit=6000):
+        """Old nets near the changed registers, for one-gate resubstitution."""
+        seen = set()
+        frontier = [self.routed_ends[end] for end in self.changed]
+        for _ in range(depth):
+            following = []
+            for net in frontier:
+                if net in seen or net not in self.routed_values:
+                    continue
+                seen.add(net)
+                driver = self.routed.driver.get(net)
+                if driver and self.kind(self.routed, driver[0]) == "logic":
+                    cell = self.routed.cells[driver[0]]
+                    following += [self.routed.net(cell["pins"][pin]) for pin in self.library.inputs(cell["master"])
+                                  if pin in cell["pins"]]
+                elif driver and self.kind(self.routed, driver[0]) == "register":
+                    seen.add(net)
+            frontier = following
+        nets = sorted(net for net in seen if net in self.routed.driver
+                      and self.routed.net_type.get(net) != "CLOCK")[:limit]
+        self.pool_nets = nets
+        self.pool = np.stack([self.routed_values[net] for net in nets]) if nets else None
+        self.resubstituted = []
+
+    def resubstitute(self, net):
+        """One spare gate over old nets, or over nets already mapped, with the
+        new net's signature: an inverter, or a two-input AND, OR, NAND or NOR.
+
+        This keeps a changed condition on the old layout's own terms instead
+        of rebuilding it from its registers. Signatures are no proof: the
+        sign-off equivalence check of the patched top is."""
+        if self.pool is None:
+            return None
+        target = self.new_values[net]
+        names = list(self.pool_nets)
+        values = self.pool
+        extra = [(new_net, mapped) for new_net, mapped in self.mapped.items()
+                 if mapped.startswith(SPARE_PREFIX) and new_net in self.new_values]
+        if extra:
+            names += [mapped for _, mapped in extra]
+            values = np.concatenate([values, np.stack([self.new_values[new_net] for new_net, _ in extra])])
+        inverted = ~target
+        equal = np.flatnonzero(np.all(values == inverted, axis=1))
+        if len(equal):
+            return "inv", [names[equal[0]]]
+        for kind, goal in (("and2", target), ("nand2", inverted), ("or2", target), ("nor2", inverted)):
+            if kind in ("and2", "nand2"):
+                # Inputs that the goal implies, two of which give it exactly
+                mask = np.flatnonzero(np.all((goal & ~values) == 0, axis=1))
+            else:
+                mask = np.flatnonzero(np.all((values & ~goal) == 0, axis=1))
+            if len(mask) < 2 or len(mask) > 400:
+                continue
+            part = values[mask]
+            for first in range(len(mask)):
+                joined = part[first] & part[first + 1:] if kind in ("and2", "nand2") else part[first] | part[first + 1:]
+                hit = np.flatnonzero(np.all(joined == goal, axis=1))
+                if len(hit):
+                    return kind, [names[mask[first]], names[mask[first + 1 + hit[0]]]]
+        return None
+
     def copy_cones(self):
         self.mapped = {}
         self.copied = []
@@ -384,6 +447,13 @@ class Patch:
                 self.mapped[current] = match
                 stack.pop()
                 continue
+            found = self.resubstitute(current)
+            if found is not None:
+                kind, inputs = found
+                self.mapped[current] = f"{SPARE_PREFIX}net_{len(self.mapped) + 1}"
+                self.resubstituted.append((kind, inputs, self.mapped[current]))
+                stack.pop()
+                continue
             driver = self.new.driver.get(current)
             if driver is None:
                 raise SystemExit(f"net {current} of the new netlist has no match in the routed database")
@@ -402,6 +472,13 @@ class Patch:
             waiting = [source for source in sources if source not in self.mapped]
             if waiting:
                 stack.extend(waiting)
+                continue
+            found = self.resubstitute(current)
+            if found is not None:
+                kind, inputs = found
+                self.mapped[current] = f"{SPARE_PREFIX}net_{len(self.mapped) + 1}"
+                self.resubstituted.append((kind, inputs, self.mapped[current]))
+                stack.pop()
                 continue
             self.copied.append(name)
             self.mapped[current] = f"{SPARE_PREFIX}net_{len(self.mapped) + 1}"
@@ -637,6 +714,8 @@ def main():
     # Old gates kept, cuts, and the new cones behind the cuts
     patch.pair([(routed.register_names[end.split(":", 1)[1]], "D", patch.new_ends[end]) for end in changed])
     patch.new_registers = []
+    patch.changed = changed
+    patch.prepare_resubstitution()
     patch.copy_cones()
     for end in added:
         patch.carry(patch.new_ends[end])
@@ -664,6 +743,9 @@ def main():
             pins[pin] = net
         output = library.outputs(cell["master"])[0]
         mapper.build(gate_tree(library, cell["master"]), pins, patch.mapped[new.net(cell["pins"][output])])
+    for kind, inputs, output in patch.resubstituted:
+        mapper.gate(kind, inputs, output)
+    print(f"gates resubstituted on old nets {len(patch.resubstituted)}")
     for name in flops:
         if new.net(new.cells[name]["pins"]["D"]) not in patch.mapped:
             raise SystemExit(f"the data input of {name} was not carried")
