@@ -62,7 +62,7 @@ R31  ctt_lane  spares        fc0be35, release 1.1's layouts     +33.9     0     
 R31  ctt_lane  sign-off      fc0be35, release 1.1's layouts     +40.1     0         +8.3       n/a              0    5,882       r31_spares.rst
 R31  ctt_top   spares        fc0be35, release 1.1's layouts     +36.5     0         +6.4       0                0    8,359.7     r31_spares.rst
 R32  ctt_top   metal-only    e4e42f8, R31's top                 -480.6    -35,255   +6.5       0                0    8,359.7     r32_metal.rst
-R33  ctt_top   metal-only    see r33_resubstitution.rst         -448.0    -29,857   +6.5       0                0    8,359.7     r33_resubstitution.rst
+R33  ctt_top   metal-only    ee7ec83, R31's top                 -448.0    -29,857   +6.5       0                0    8,359.7     r33_resubstitution.rst
 ===  ========  ============  =================================  ========  ========  =========  ===============  ===  ==========  ==========================
 
 R01 compared three values of SAMPLES at synthesis, whose own estimate of the

@@ -8,7 +8,7 @@ script looks for a single spare gate (an inverter, or a two-input AND, OR,
 NAND or NOR) over old nets near the changed registers, or nets already
 mapped, whose signature equals the new net's. The condition then keeps the
 old layout's own terms instead of being rebuilt from its registers. It ran
-on 2026-12-24 with 8 threads (``make eco2-fix-top``).
+on 2026-12-24 with 8 threads (``make eco2-fix-top``, commit ee7ec83).
 
 ==============================  ====================  ====================
 Figure                          R32                   R33
