@@ -364,6 +364,14 @@ picture: final-top
 	    openroad -no_splash -exit scripts/layout_picture.tcl > build/picture.log 2>&1 \
 	    || (tail -5 build/picture.log; false)
 
+# The top of ECO 2 after the metal-only fix, on its spare layout
+picture-eco2: eco2-fix-top
+	env QT_QPA_PLATFORM=offscreen \
+	    PICTURE_LEFS="$(CELL_LEFS) $(foreach sram,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(sram).lef) $(ECO2_LANE_VIEWS)/ctt_lane.lef" \
+	    PICTURE_DEF=$(ECO2_FIX_OUT)/ctt_top.def PICTURE_PNG=doc/images/ctt_top_eco2_routed.png PICTURE_WIDTH=1200 \
+	    openroad -no_splash -exit scripts/layout_picture.tcl > $(ECO2_DIR)/picture.log 2>&1 \
+	    || (tail -5 $(ECO2_DIR)/picture.log; false)
+
 # ============================================================================
 # CI
 # ============================================================================

@@ -52,7 +52,21 @@ the new configuration: setup +40.1 ps, hold +8.3 ps, 18.73 mW, cell area
 5,882 um2 (sign-off's figures). Run again with ``--record`` (``make
 signoff-lane-eco2 SIGNOFF_FLAGS="-j 8 --record"``, 14 minutes), it ended in
 SIGNOFF PASS ctt_lane_eco2 with 29 checks passed and the same figures, which
-are now in ``runs/signoff.csv``.
+are now in ``runs/signoff.csv``. Lines of that run's summary::
+
+    PASS  slack        36 of 36 items passed, 183 s
+    PASS  frozen       8 of 8 items passed, 187 s
+    PASS  equiv        5 of 5 items passed, 228 s
+    PASS  lvs          7 of 7 items passed, 283 s
+    PASS  ir           2 of 2 items passed, 728 s
+    PASS  drc          3 of 3 items passed, 746 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS ctt_lane_eco2: 29 passed; not applicable: macros, antenna, levels, faults, record
+
+The top's spare-stage check (``signoff-top-eco2-spares``, frozen alone)::
+
+    PASS  frozen       8 of 8 items passed, 247 s
+    figures: cells_added 8960, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 1172
 
 2 What went wrong and was changed
 =================================
