@@ -5,7 +5,13 @@
 """Map a functional change onto the spare cells of a routed database.
 
 The new netlist is compared with the routed database by the signatures of
-scripts/eco_cones.py. From each register whose next state changed, the new
+scripts/eco_cones.py. A bus of registers whose next state changed together
+is first fixed at one old net where that exists: the net whose value,
+replaced by a net of the new netlist at the pins that lead to the bus, gives
+every register of the bus its new next state (a rectification point). The
+old logic and buffer trees behind those pins stay in use; a gate behind them
+that also feeds other ends is copied onto a spare with the old value, and
+those ends move onto the copy. From each register still changed, the new
 and the old logic are walked back together while their gates have the same
 master, through the old layout's buffers. Where they part, the old gate's
 input pin is rewired to a copy of the new net's cone, so the old gates keep
@@ -17,9 +23,10 @@ The copied cone is mapped gate by gate onto the spare types (two-input
 gates, inverters, buffers and AOI22/OAI22), and each gate takes the free
 spare of its type nearest to the gates that it connects to. New registers
 take spare flops on the clock net of their nearest register in the same
-unit. No cell is added, removed, moved or resized: the patch only connects
-pins. The patched database is simulated again and must equal the new
-netlist at every register, macro input and output port.
+unit. An inverter that alone reads a two-input gate is merged into that
+gate as its complement. No cell is added, removed, moved or resized: the
+patch only connects pins. The patched database is simulated again and must
+equal the new netlist at every register, macro input and output port.
 """
 
 import argparse
@@ -124,8 +131,10 @@ def register_word(name, seed):
     return word
 
 
-def simulate(netlist, library, seed, outputs):
-    """Macro outputs are keyed by instance and pin, not by net name."""
+def simulate(netlist, library, seed, outputs, fixed=None):
+    """Macro outputs are keyed by instance and pin, not by net name. Nets
+    in fixed have no driver in the netlist and take the given values."""
+    fixed = fixed or {}
     names = {}
     for name, cell in netlist.cells.items():
         for pin, net in cell["pins"].items():
@@ -134,6 +143,8 @@ def simulate(netlist, library, seed, outputs):
     original = ec.random_word
 
     def keyed(name, word_seed):
+        if name.startswith("undriven:") and name[9:] in fixed:
+            return fixed[name[9:]]
         if name.startswith("undriven:") and name[9:] in names:
             name = names[name[9:]]
         if name.startswith("register:"):
@@ -157,19 +168,38 @@ class Patch:
         self.new_values = simulate(new, library, 1, outputs)
         self.routed_values = simulate(routed, library, 1, outputs)
         self.new_ends = ec.without(ec.data_inputs(new, library), ignore)
-        self.routed_ends = ec.without(ec.data_inputs(routed, library), ignore + [f"register:{SPARE_PREFIX}*"])
-        routed.drivers_and_loads(library)
-        new.drivers_and_loads(library)
-        for netlist in (routed, new):
-            for name, cell in netlist.cells.items():
-                for pin, net in cell["pins"].items():
-                    if pin in outputs.get(cell["master"], ()):
-                        netlist.driver[netlist.net(net)] = (name, pin)
-        self.by_key = defaultdict(list)
-        for net, value in self.routed_values.items():
-            if net in routed.driver and routed.net_type.get(net) != "CLOCK":
-                self.by_key[ec.key(value)].append(net)
+        self.ignore = ignore + [f"register:{SPARE_PREFIX}*"]
+        self.clean_cells = {name: {"master": cell["master"], "pins": dict(cell["pins"])}
+                            for name, cell in routed.cells.items()}
+        self.index(new)
+        self.index(routed)
         self.tainted = set()
+        self.fixed = {}
+        self.serial = 0
+        self.depth_memo = {}
+        self.mapped = {}
+        self.copied = []
+        self.order = []
+        self.new_registers = []
+        self.forbidden = set()
+        self.rectified = []
+        self.restored = []
+        self.restore_net = {}
+        self.extra_connect = []
+
+    def index(self, netlist):
+        """Drivers, loads and, for the routed database, ends and signatures."""
+        netlist.drivers_and_loads(self.library)
+        for name, cell in netlist.cells.items():
+            for pin, net in cell["pins"].items():
+                if pin in self.outputs.get(cell["master"], ()):
+                    netlist.driver[netlist.net(net)] = (name, pin)
+        if netlist is self.routed:
+            self.routed_ends = ec.without(ec.data_inputs(netlist, self.library), self.ignore)
+            self.by_key = defaultdict(list)
+            for net, value in self.routed_values.items():
+                if net in netlist.driver and netlist.net_type.get(net) != "CLOCK":
+                    self.by_key[ec.key(value)].append(net)
 
     def kind(self, netlist, name):
         return self.library.cells[netlist.cells[name]["master"]]["kind"]
@@ -275,7 +305,7 @@ class Patch:
 
     def pair(self, ends):
         """Pair old gates with new ones while every reader of an old gate is paired too."""
-        forbidden = set()
+        forbidden = set(self.forbidden)
         while True:
             paired, reached, cuts = self.walk(ends, forbidden)
             wrong = {gate for gate in paired
@@ -324,10 +354,277 @@ class Patch:
         return grouped
 
     # ------------------------------------------------------------------------
+    # Rectification at one old net
+    # ------------------------------------------------------------------------
+    # A bus of registers whose next state changed together, such as a word
+    # loaded under a new condition, is best fixed where the condition enters
+    # its old logic: one old net X is found whose value, replaced by a new
+    # net Y at the pins that lead to the bus, gives every register of the
+    # bus its new next state. The old buffer trees behind those pins stay in
+    # use. A gate behind such a pin that also feeds other ends is copied
+    # onto a spare with X's old value, and those other ends are moved onto
+    # the copy, so nothing else changes.
+    def end_of(self, name, pin):
+        """The end that a load pin is, or None for a gate's input."""
+        if name is None:
+            return "port:" + pin
+        kind = self.kind(self.routed, name)
+        if kind == "logic":
+            return None
+        if kind == "register" and pin == "D":
+            return "register:" + ec.register_name(name)
+        return f"other:{name}/{pin}"
+
+    def gate_outputs(self, name):
+        cell = self.routed.cells[name]
+        return [self.routed.net(cell["pins"][pin]) for pin in self.library.outputs(cell["master"])
+                if pin in cell["pins"]]
+
+    def reach(self, group):
+        """Per net: 1 if it reaches an end of the group, 2 if another end."""
+        memo = {}
+
+        def status(net):
+            stack = [(net, False)]
+            while stack:
+                current, done = stack.pop()
+                if current in memo:
+                    continue
+                value, following = 0, []
+                for name, pin in self.routed.loads.get(current, []):
+                    end = self.end_of(name, pin)
+                    if end is None:
+                        following += self.gate_outputs(name)
+                    else:
+                        value |= 1 if end in group else 2
+                if done:
+                    for item in following:
+                        value |= memo.get(item, 0)
+                    memo[current] = value
+                    continue
+                stack.append((current, True))
+                stack += [(item, False) for item in following if item not in memo]
+            return memo[net]
+        return status
+
+    def pin_status(self, status, group, name, pin):
+        end = self.end_of(name, pin)
+        if end is not None:
+            return 1 if end in group else 2
+        value = 0
+        for net in self.gate_outputs(name):
+            value |= status(net)
+        return value
+
+    def group_cone(self, group):
+        """The old gates behind a group's ends, in the order of evaluation."""
+        order, seen = [], set()
+        stack = [(self.routed_ends[end], False) for end in group]
+        while stack:
+            net, done = stack.pop()
+            driver = self.routed.driver.get(net)
+            if done:
+                order.append(driver[0])
+                continue
+            if net in seen:
+                continue
+            seen.add(net)
+            if driver and self.kind(self.routed, driver[0]) == "logic" and driver[0] not in self.forbidden:
+                stack.append((net, True))
+                cell = self.routed.cells[driver[0]]
+                stack += [(self.routed.net(cell["pins"][pin]), False)
+                          for pin in self.library.inputs(cell["master"]) if pin in cell["pins"]]
+        return order, seen
+
+    def forced(self, order, pins, value):
+        """Old values behind the given input pins held at value."""
+        changed = {}
+        for name in order:
+            cell = self.routed.cells[name]
+            inputs, hit = {}, False
+            for pin in self.library.inputs(cell["master"]):
+                net = self.routed.net(cell["pins"].get(pin, "1'b0"))
+                if (name, pin) in pins:
+                    inputs[pin], hit = value, True
+                elif net in changed:
+                    inputs[pin], hit = changed[net], True
+                else:
+                    inputs[pin] = self.routed_values[net]
+            if hit:
+                for pin, function in self.library.cells[cell["master"]]["outputs"].items():
+                    if pin in cell["pins"]:
+                        changed[self.routed.net(cell["pins"][pin])] = function(inputs)
+        return changed
+
+    def new_cone(self, group, depth=16):
+        seen, frontier = set(), [self.new_ends[end] for end in group]
+        for _ in range(depth):
+            following = []
+            for net in frontier:
+                if net in seen:
+                    continue
+                seen.add(net)
+                driver = self.new.driver.get(net)
+                if driver and self.kind(self.new, driver[0]) == "logic":
+                    cell = self.new.cells[driver[0]]
+                    following += [self.new.net(cell["pins"][pin]) for pin in self.library.inputs(cell["master"])
+                                  if pin in cell["pins"]]
+            frontier = following
+        return seen
+
+    def cone_size(self, net):
+        """Gates of the new netlist behind a net, down to registers."""
+        seen, work = set(), [net]
+        while work:
+            current = work.pop()
+            driver = self.new.driver.get(current)
+            if current in seen or not driver or self.kind(self.new, driver[0]) != "logic":
+                continue
+            seen.add(current)
+            cell = self.new.cells[driver[0]]
+            work += [self.new.net(cell["pins"][pin]) for pin in self.library.inputs(cell["master"])
+                     if pin in cell["pins"]]
+        return len(seen)
+
+    def rectification(self, group):
+        """The cheapest old net, its cut pins and the new net that fixes a group."""
+        group = set(group)
+        status = self.reach(group)
+        order, nets = self.group_cone(group)
+        targets = {end: self.new_values[self.new_ends[end]] for end in group}
+        candidates = sorted(net for net in self.new_cone(group) if net in self.new_values)
+        best = None
+        for net in sorted(nets):
+            if self.routed.net_type.get(net) == "CLOCK" or net.startswith("1'b") or net not in self.routed.driver:
+                continue
+            pins = [(name, pin) for name, pin in self.readers(net)
+                    if name is not None and name not in self.forbidden
+                    and self.pin_status(status, group, name, pin) & 1]
+            if not pins:
+                continue
+            good = {}
+            for value in (0, 1):
+                held = ec.ONE if value else ec.ZERO
+                changed = self.forced(order, set(pins), held)
+                match = ec.ONE.copy()
+                for end, target in targets.items():
+                    register = self.routed.register_names[end.split(":", 1)[1]]
+                    now = held if (register, "D") in pins else changed.get(
+                        self.routed_ends[end], self.routed_values[self.routed_ends[end]])
+                    match &= ~(now ^ target)
+                good[value] = match
+            if not np.all(good[0] | good[1] == ec.ONE):
+                continue
+            ones, zeros = good[1] & ~good[0], good[0] & ~good[1]
+            for candidate in candidates:
+                value = self.new_values[candidate]
+                for inverted in (False, True):
+                    seen = ~value if inverted else value
+                    if np.any((seen & zeros) | (~seen & ones)):
+                        continue
+                    cost = (len(pins) + self.cone_size(candidate) + inverted, net, candidate)
+                    if best is None or cost < best[0]:
+                        best = (cost, net, pins, candidate, inverted)
+        return best
+
+    def restore(self, status, pins):
+        """Copies of the gates behind the cut pins that also feed other ends.
+
+        Their other ends are moved onto the copies, which keep the old
+        values, so that only the group sees the new net."""
+        copies = {}
+        work = [name for name, _ in pins if self.pin_status(status[0], status[1], name, _) & 2]
+        while work:
+            name = work.pop()
+            if name in copies:
+                continue
+            copies[name] = f"eco_restore_{len(self.restored) + len(copies) + 1}"
+            self.restore_net[copies[name]] = f"{SPARE_PREFIX}restore_{len(self.restored) + len(copies)}"
+            for net in self.gate_outputs(name):
+                for reader, pin in self.readers(net):
+                    value = self.pin_status(status[0], status[1], reader, pin) if reader is not None else 2
+                    if value == 3:
+                        work.append(reader)
+        moves = []
+        for name, copy in copies.items():
+            cell = self.routed.cells[name]
+            output = self.library.outputs(cell["master"])[0]
+            for reader, pin in self.readers(self.routed.net(cell["pins"][output])):
+                if reader is None:
+                    raise SystemExit(f"gate {name} drives an output port behind a cut: no copy can move it")
+                value = self.pin_status(status[0], status[1], reader, pin)
+                if value == 2:
+                    moves.append((reader, pin, self.restore_net[copy]))
+                elif value == 3 and reader not in copies:
+                    raise SystemExit(f"reader {reader} of {name} was not copied")
+        for name, copy in copies.items():
+            cell = self.routed.cells[name]
+            pins_of_copy = {}
+            for pin in self.library.inputs(cell["master"]):
+                net = self.routed.net(cell["pins"][pin])
+                source, _ = self.through_buffers(net)
+                driver = self.logic_driver(self.routed, source)
+                pins_of_copy[pin] = self.restore_net[copies[driver]] if driver in copies else net
+            output = self.library.outputs(cell["master"])[0]
+            self.restored.append((copy, cell["master"], pins_of_copy, self.restore_net[copy]))
+            self.routed.cells[copy] = {"master": cell["master"],
+                                       "pins": dict(pins_of_copy, **{output: self.restore_net[copy]})}
+            self.forbidden.add(copy)
+        return moves
+
+    def rectify(self, changed):
+        """Fix each changed bus of two or more registers at one old net, where
+        one exists, and return the ends still to be paired."""
+        groups = defaultdict(list)
+        for end in changed:
+            groups[re.sub(r"\[\d+\](\$.*)?$|\$.*$", "", end)].append(end)
+        claimed = set()
+        for bus, ends in sorted(groups.items(), key=lambda item: (-len(item[1]), item[0])):
+            if len(ends) < 2:
+                continue
+            found = self.rectification(ends)
+            if found is None:
+                print(f"rectification: none for {bus} ({len(ends)} registers), paired instead")
+                continue
+            _, net, pins, candidate, inverted = found
+            status = (self.reach(set(ends)), set(ends))
+            if any(name in claimed for name, _ in pins):
+                print(f"rectification: {bus} would cut pins already cut, paired instead")
+                continue
+            target = f"{SPARE_PREFIX}rect_{len(self.rectified) + 1}"
+            # Moved ends keep the old buffer trees wherever every leaf of one moves
+            moves = self.group_cuts(self.restore(status, pins))
+            for name, pin in pins:
+                self.routed.cells[name]["pins"][pin] = target
+                claimed.add(name)
+            for name, pin, copy_net in moves:
+                self.routed.cells[name]["pins"][pin] = copy_net
+            self.extra_connect += [(name, pin, target) for name, pin in pins] + moves
+            self.rectified.append((bus, net, pins, candidate, inverted, target))
+            self.fixed[target] = ~self.new_values[candidate] if inverted else self.new_values[candidate]
+            for name, pin in pins:
+                print(f"  cut {name}/{pin}")
+            for name, pin, copy_net in moves:
+                print(f"  moved {name}/{pin} onto {copy_net}")
+            print(f"rectification: {bus} ({len(ends)} registers) at {net}, {len(pins)} pins cut, "
+                  f"{'not ' if inverted else ''}{candidate} of the new netlist, {len(moves)} pins moved "
+                  f"onto {len(self.restored)} copies so far")
+            self.routed_values = simulate(self.routed, self.library, 1, self.outputs, self.fixed)
+            self.index(self.routed)
+        fixed_ends = {end for bus, *_ in self.rectified for end in groups[bus]}
+        wrong = sorted(end for end in fixed_ends
+                       if not self.same_value(self.new_ends[end], self.routed_ends[end]))
+        if wrong:
+            raise SystemExit(f"rectification left {len(wrong)} ends unequal: {wrong[:5]}")
+        return sorted(end for end in self.new_ends if end in self.routed_ends and end not in fixed_ends
+                      and not self.same(self.new_ends[end], self.routed_ends[end])), groups
+
+    # ------------------------------------------------------------------------
     # Copies of the new cones at the cuts
     # ------------------------------------------------------------------------
     def reusable(self, net):
-        """An old net with the new net's function, if one can be trusted.
+        """An old net with the new net's function, if one can be trusted: of
+        several, the one nearest to its registers in stages.
 
         A net that is almost constant over the patterns is taken only where
         the old logic behind it has the new one's gates."""
@@ -336,9 +633,11 @@ class Patch:
         matches = self.by_key.get(ec.key(self.new_values[net]))
         if not matches:
             return None
+        # The earliest of equal nets, then the least loaded
+        order = sorted(matches, key=lambda item: (self.depth(item), len(self.routed.loads[item]), item))
         if not ec.rare(self.new_values[net]):
-            return min(matches, key=lambda item: (len(self.routed.loads[item]), item))
-        for item in sorted(matches, key=lambda item: (len(self.routed.loads[item]), item)):
+            return order[0]
+        for item in order:
             if self.alike(net, item, 8):
                 return item
         return None
@@ -425,9 +724,8 @@ class Patch:
                     return kind, [names[mask[first]], names[mask[first + 1 + hit[0]]]]
         return None
 
-    def copy_cones(self):
-        self.mapped = {}
-        self.copied = []
+    def copy_cones(self, keep):
+        self.mapped = dict(keep)
         for old_name, pin, new_net in self.cuts:
             self.carry(new_net)
 
@@ -450,8 +748,9 @@ class Patch:
             found = self.resubstitute(current)
             if found is not None:
                 kind, inputs = found
-                self.mapped[current] = f"{SPARE_PREFIX}net_{len(self.mapped) + 1}"
+                self.mapped[current] = self.fresh()
                 self.resubstituted.append((kind, inputs, self.mapped[current]))
+                self.order.append(("resubstituted", self.resubstituted[-1]))
                 stack.pop()
                 continue
             driver = self.new.driver.get(current)
@@ -460,8 +759,7 @@ class Patch:
             name = driver[0]
             cell = self.new.cells[name]
             if self.kind(self.new, name) == "register":
-                self.copied.append(name)
-                self.mapped[current] = f"{SPARE_PREFIX}net_{len(self.mapped) + 1}"
+                self.mapped[current] = self.fresh()
                 self.new_registers.append(name)
                 stack.pop()
                 continue
@@ -476,13 +774,48 @@ class Patch:
             found = self.resubstitute(current)
             if found is not None:
                 kind, inputs = found
-                self.mapped[current] = f"{SPARE_PREFIX}net_{len(self.mapped) + 1}"
+                self.mapped[current] = self.fresh()
                 self.resubstituted.append((kind, inputs, self.mapped[current]))
+                self.order.append(("resubstituted", self.resubstituted[-1]))
                 stack.pop()
                 continue
-            self.copied.append(name)
-            self.mapped[current] = f"{SPARE_PREFIX}net_{len(self.mapped) + 1}"
+            self.mapped[current] = self.fresh()
+            self.copied.append((name, {pin: self.mapped[self.new.net(cell["pins"][pin])]
+                                       for pin in self.library.inputs(cell["master"])},
+                                self.mapped[current]))
+            self.order.append(("copied", self.copied[-1]))
             stack.pop()
+
+    def depth(self, net):
+        """Stages from a register, port or macro to an old net: one for an
+        old gate, half for an old buffer (an estimate of its arrival)."""
+        memo = self.depth_memo
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            driver = self.routed.driver.get(current)
+            if driver is None or self.kind(self.routed, driver[0]) != "logic":
+                memo[current] = 0.0
+                stack.pop()
+                continue
+            cell = self.routed.cells[driver[0]]
+            sources = [self.routed.net(cell["pins"][pin]) for pin in self.library.inputs(cell["master"])
+                       if pin in cell["pins"]]
+            waiting = [source for source in sources if source not in memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            step = 0.5 if self.library.cells[cell["master"]]["buffer"] else 1.0
+            memo[current] = max([memo[source] for source in sources] or [0.0]) + step
+            stack.pop()
+        return memo[net]
+
+    def fresh(self):
+        self.serial += 1
+        return f"{SPARE_PREFIX}net_{self.serial}"
 
 
 # ============================================================================
@@ -547,11 +880,26 @@ def evaluate(tree, values):
 
 
 class Mapper:
-    """Two-input gates, inverters and AOI22/OAI22 for copied gates."""
+    """Two-input gates, inverters and AOI22/OAI22 for copied gates.
 
-    def __init__(self, prefix):
+    An AND or OR of more than two inputs is built from two-input gates in
+    the order of the inputs' estimated arrival, the two earliest first, so
+    that the latest input passes one gate. Arrival is counted in stages: an
+    old gate one, an old buffer half, a spare gate two, since a spare is an
+    X1 cell with a longer wire."""
+
+    SPARE_STAGE = 2.0
+
+    def __init__(self, prefix, depth=None):
         self.prefix = prefix
         self.gates = []
+        self.depth = depth or (lambda net: 0.0)
+        self.arrival = {}
+
+    def when(self, net):
+        if net in self.arrival:
+            return self.arrival[net]
+        return self.depth(net)
 
     def net(self):
         return f"{self.prefix}{len(self.gates) + 1}"
@@ -559,7 +907,28 @@ class Mapper:
     def gate(self, kind, inputs, output=None):
         output = output or self.net()
         self.gates.append((kind, dict(zip(PINS[kind], inputs)), output))
+        self.arrival[output] = max(self.when(net) for net in inputs) + self.SPARE_STAGE
         return output
+
+    @staticmethod
+    def flatten(node, operator):
+        if node[0] == operator:
+            return Mapper.flatten(node[1], operator) + Mapper.flatten(node[2], operator)
+        return [node]
+
+    def combine(self, operator, nets, final, output):
+        """Two-input gates over nets, earliest first; the last one is final.
+        A net named twice is taken once, as AND and OR allow."""
+        nets = list(dict.fromkeys(nets))
+        if len(nets) == 1:
+            if final in ("nand2", "nor2"):
+                return self.gate("inv", nets, output)
+            return self.gate("buf", nets, output) if output else nets[0]
+        while len(nets) > 2:
+            nets.sort(key=self.when)
+            first, second = nets.pop(0), nets.pop(0)
+            nets.append(self.gate(operator, [first, second]))
+        return self.gate(final, nets, output)
 
     def build(self, node, pins, output=None):
         kind = node[0]
@@ -575,10 +944,16 @@ class Mapper:
             pattern = self.and_or_pairs(inner)
             if pattern:
                 return self.gate(pattern[0], [self.build(leaf, pins) for leaf in pattern[1]], output)
+            if inner[0] in ("and", "or"):
+                nets = [self.build(leaf, pins) for leaf in self.flatten(inner, inner[0])]
+                return self.combine(inner[0] + "2", nets, {"and": "nand2", "or": "nor2"}[inner[0]], output)
             left, right = self.build(inner[1], pins), self.build(inner[2], pins)
-            return self.gate({"and": "nand2", "or": "nor2", "xor": "xnor2"}[inner[0]], [left, right], output)
+            return self.gate("xnor2", [left, right], output)
+        if kind in ("and", "or"):
+            nets = [self.build(leaf, pins) for leaf in self.flatten(node, kind)]
+            return self.combine(kind + "2", nets, kind + "2", output)
         left, right = self.build(node[1], pins), self.build(node[2], pins)
-        return self.gate({"and": "and2", "or": "or2", "xor": "xor2"}[kind], [left, right], output)
+        return self.gate("xor2", [left, right], output)
 
     @staticmethod
     def and_or_pairs(node):
@@ -589,6 +964,94 @@ class Mapper:
             leaves = [node[1][1], node[1][2], node[2][1], node[2][2]]
             return ("aoi22" if node[0] == "or" else "oai22", leaves)
         return None
+
+
+COMPLEMENT = {"and2": "nand2", "nand2": "and2", "or2": "nor2", "nor2": "or2", "xor2": "xnor2", "xnor2": "xor2"}
+
+
+def merge_inverters(gates, patch):
+    """An inverter whose input comes only from a two-input gate is merged
+    into that gate, which takes the complementary type: one spare and one
+    stage fewer on the path. Where that gate has other readers, the
+    inverter becomes a complementary copy of it, one stage fewer for the
+    same count of spares."""
+    used = defaultdict(int)
+    for _, pins, _ in gates:
+        for net in pins.values():
+            used[net] += 1
+    taken = {patch.mapped[net] for _, _, net in patch.cuts}
+    taken |= {net for _, _, net in patch.extra_connect}
+    taken |= {net for pins in patch.flop_pins.values() for net in pins.values()}
+    driver = {output: index for index, (_, _, output) in enumerate(gates)}
+    removed = set()
+    duplicated = 0
+    for index, (kind, pins, output) in enumerate(gates):
+        if kind != "inv":
+            continue
+        source = pins["A"]
+        inner = driver.get(source)
+        if inner is None or inner in removed:
+            continue
+        inner_kind, inner_pins, _ = gates[inner]
+        if inner_kind not in COMPLEMENT:
+            continue
+        if used[source] != 1 or source in taken:
+            # The gate has other readers: the inverter becomes its complement
+            gates[index] = (COMPLEMENT[inner_kind], dict(inner_pins), output)
+            duplicated += 1
+            continue
+        gates[inner] = (COMPLEMENT[inner_kind], inner_pins, output)
+        driver[output] = inner
+        removed.add(index)
+    gates[:] = [gate for index, gate in enumerate(gates) if index not in removed]
+    return len(removed), duplicated
+
+
+def fold_into_and_or(gates, patch):
+    """NAND2(NAND2(p, q), r) becomes OAI22(not p, not q, r, r), and
+    NOR2(NOR2(p, q), r) becomes AOI22(not p, not q, r, r), where p and q
+    come from two-input spares read by nothing else, which then take their
+    complementary types: p and q pass one stage instead of two."""
+    used = defaultdict(int)
+    for _, pins, _ in gates:
+        for net in pins.values():
+            used[net] += 1
+    taken = {patch.mapped[net] for _, _, net in patch.cuts}
+    taken |= {net for _, _, net in patch.extra_connect}
+    taken |= {net for pins in patch.flop_pins.values() for net in pins.values()}
+    driver = {output: index for index, (_, _, output) in enumerate(gates)}
+
+    def single(net):
+        return used[net] == 1 and net not in taken and net in driver
+
+    removed = set()
+    folded = 0
+    for index, (kind, pins, output) in enumerate(gates):
+        if kind not in ("nand2", "nor2") or index in removed:
+            continue
+        for inner_pin, other_pin in (("A", "B"), ("B", "A")):
+            inner_net = pins[inner_pin]
+            if not single(inner_net):
+                continue
+            inner = driver[inner_net]
+            inner_kind, inner_pins, _ = gates[inner]
+            if inner_kind != kind or inner in removed:
+                continue
+            sources = [inner_pins["A"], inner_pins["B"]]
+            if not all(single(net) and gates[driver[net]][0] in COMPLEMENT for net in sources):
+                continue
+            for net in sources:
+                source = driver[net]
+                source_kind, source_pins, source_output = gates[source]
+                gates[source] = (COMPLEMENT[source_kind], source_pins, source_output)
+            other = pins[other_pin]
+            gates[index] = ("oai22" if kind == "nand2" else "aoi22",
+                            {"A1": sources[0], "A2": sources[1], "B1": other, "B2": other}, output)
+            removed.add(inner)
+            folded += 1
+            break
+    gates[:] = [gate for index, gate in enumerate(gates) if index not in removed]
+    return folded
 
 
 # ============================================================================
@@ -616,6 +1079,8 @@ def assign(patch, gates, flops, pool):
             fixed[net].append(routed.places[driver[0]][:2])
     for old_name, pin, new_net in patch.cuts:
         fixed[patch.mapped[new_net]].append(routed.places[old_name][:2])
+    for old_name, pin, net in patch.extra_connect:
+        fixed[net].append(routed.places[old_name][:2])
     for name in flops:
         for pin, net in patch.flop_pins[name].items():
             if net in routed.driver and routed.driver[net][0] in routed.places:
@@ -711,44 +1176,66 @@ def main():
         raise SystemExit(f"ports or macro pins changed: {[end for end in changed if not end.startswith('register:')]}")
     print(f"changed registers {len(changed)}, new registers {len(added)}")
 
-    # Old gates kept, cuts, and the new cones behind the cuts
+    # Buses fixed at one old net each, then the rest paired gate by gate
+    changed, rectified_ends = patch.rectify(changed)
+    print(f"registers left to pair {len(changed)}")
     patch.pair([(routed.register_names[end.split(":", 1)[1]], "D", patch.new_ends[end]) for end in changed])
-    patch.new_registers = []
-    patch.changed = changed
+    patch.changed = changed + [end for bus, *_ in patch.rectified for end in rectified_ends[bus]]
     patch.prepare_resubstitution()
-    patch.copy_cones()
+
+    # The new nets of the rectification points are carried first, each on
+    # gates of its own: the paired cones do not load them, since they lie
+    # on the buses' paths. Only new registers are shared.
+    rename_targets = {}
+    for _bus, _net, _pins, candidate, inverted, target in patch.rectified:
+        patch.carry(candidate)
+        if inverted:
+            patch.resubstituted.append(("inv", [patch.mapped[candidate]], target))
+            patch.order.append(("resubstituted", patch.resubstituted[-1]))
+        else:
+            rename_targets[target] = patch.mapped[candidate]
+    patch.extra_connect = [(name, pin, rename_targets.get(net, net)) for name, pin, net in patch.extra_connect]
+    keep = {net: mapped for net, mapped in patch.mapped.items()
+            if not mapped.startswith(SPARE_PREFIX)
+            or patch.kind(new, new.driver[net][0]) == "register"}
+    patch.copy_cones(keep)
     for end in added:
         patch.carry(patch.new_ends[end])
     print(f"old gates followed {len(patch.paired)}, pins rewired {len(patch.cuts)}, "
-          f"new gates {len(patch.copied) - len(added)}")
+          f"new gates {len(patch.copied)}")
 
     # Gates mapped onto the spare types, registers onto spare flops
-    mapper = Mapper(f"{SPARE_PREFIX}eco2_net_")
+    mapper = Mapper(f"{SPARE_PREFIX}eco2_net_", patch.depth)
     flops = []
     patch.flop_pins = {}
-    for name in patch.copied:
+    for name in patch.new_registers:
         cell = new.cells[name]
-        if patch.kind(new, name) == "register":
-            if cell["master"].split("x")[0] not in ("DFFHQN",):
-                raise SystemExit(f"new register {name} is a {cell['master']}, not a plain flop")
-            flops.append(name)
-            patch.flop_pins[name] = {"D": patch.mapped[new.net(cell["pins"]["D"])],
-                                     "QN": patch.mapped[new.net(cell["pins"]["QN"])]}
-            continue
-        pins = {}
-        for pin in library.inputs(cell["master"]):
-            net = patch.mapped[new.net(cell["pins"][pin])]
-            if net in ("1'b0", "1'b1"):
+        if cell["master"].split("x")[0] not in ("DFFHQN",):
+            raise SystemExit(f"new register {name} is a {cell['master']}, not a plain flop")
+        flops.append(name)
+        patch.flop_pins[name] = {"D": patch.mapped[new.net(cell["pins"]["D"])],
+                                 "QN": patch.mapped[new.net(cell["pins"]["QN"])]}
+    for source, item in patch.order:
+        if source == "copied":
+            name, pins, output = item
+            if any(net in ("1'b0", "1'b1") for net in pins.values()):
                 raise SystemExit(f"gate {name} has a constant input, which the spares do not tie")
-            pins[pin] = net
-        output = library.outputs(cell["master"])[0]
-        mapper.build(gate_tree(library, cell["master"]), pins, patch.mapped[new.net(cell["pins"][output])])
-    for kind, inputs, output in patch.resubstituted:
-        mapper.gate(kind, inputs, output)
+            mapper.build(gate_tree(library, new.cells[name]["master"]), pins, output)
+        else:
+            kind, inputs, output = item
+            mapper.gate(kind, inputs, output)
+    for _copy, master, pins, output in patch.restored:
+        mapper.build(gate_tree(library, master), pins, output)
     print(f"gates resubstituted on old nets {len(patch.resubstituted)}")
     for name in flops:
         if new.net(new.cells[name]["pins"]["D"]) not in patch.mapped:
             raise SystemExit(f"the data input of {name} was not carried")
+
+    merged, duplicated = merge_inverters(mapper.gates, patch)
+    print(f"inverters merged into the gates that drive them {merged}, "
+          f"replaced by a complementary copy of them {duplicated}")
+    folded = fold_into_and_or(mapper.gates, patch)
+    print(f"two-input pairs folded into one AOI22 or OAI22 {folded}")
 
     pool = spare_pool(routed)
     items, chosen = assign(patch, mapper.gates, flops, pool)
@@ -766,6 +1253,7 @@ def main():
         connect.append((spare, "Y", output))
     for old_name, pin, new_net in patch.cuts:
         connect.append((old_name, pin, patch.mapped[new_net]))
+    connect += patch.extra_connect
     new_nets = sorted({net for _, _, net in connect if net.startswith(SPARE_PREFIX)})
 
     # The patched database against the new netlist
@@ -774,7 +1262,7 @@ def main():
     rename = {}
     for index in range(len(mapper.gates), len(items)):
         rename[chosen[index][0]] = flops[index - len(mapper.gates)]
-    for name, cell in routed.cells.items():
+    for name, cell in patch.clean_cells.items():
         patched.cells[rename.get(name, name)] = {"master": cell["master"], "pins": dict(cell["pins"])}
     for name, pin, net in connect:
         patched.cells[rename.get(name, name)]["pins"][pin] = net
@@ -796,6 +1284,11 @@ def main():
         "spares_used": dict(sorted(used.items())),
         "spares_free": {kind: len(pool[kind]) - used.get(kind, 0) for kind in sorted(pool)},
         "spare_distance_um": {chosen[index][0]: round(chosen[index][1] / 1000, 2) for index in chosen},
+        "gates": [[chosen[index][0], kind, pins, output] for index, (kind, pins, output) in enumerate(items)],
+        "rectified": [{"bus": bus, "net": net, "pins": [f"{name}/{pin}" for name, pin in pins],
+                       "new_net": ("not " if inverted else "") + candidate}
+                      for bus, net, pins, candidate, inverted, _ in patch.rectified],
+        "restored": {copy: master for copy, master, _, _ in patch.restored},
         "connections": len(connect),
         "new_nets": len(new_nets),
         "mismatches_after_patch": wrong,

@@ -29,12 +29,12 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# Ceiling from the size of the patch (scripts/eco_spares.py): 251 pin
+# Ceiling from the size of the patch (scripts/eco_spares.py, R34): 111 pin
 # connections, each of which changes at most the net that the pin leaves
 # and the net that it joins.
 [[goal]]
 figure = "nets_rerouted"
-max    = 502
+max    = 222
 
 # The supply feed points are generated from the routed layouts (make feeds-eco2)
 [[rebuilt]]
