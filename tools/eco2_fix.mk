@@ -94,3 +94,41 @@ $(ECO2_FIX_OUT)/ctt_top.gds: $(ECO2_FIX_RESULTS)/5_route.odb
 	$(call report_corners,ctt_top,6_final)
 
 eco2-fix-top: $(ECO2_FIX_OUT)/ctt_top.gds
+
+# Timing views of the fixed top, one corner a session
+ECO2_FIX_VIEWS := $(ECO2_FIX_TOP)/views
+
+.PHONY: eco2-views-top
+
+$(eval $(call content_stamp,eco2-fix-views,$(PROJECT_DIR)/flow/views.tcl))
+
+$(ECO2_FIX_VIEWS)/ctt_top_SS.lib: BUILD_DIR := $(ECO2_FIX_DIR)
+$(ECO2_FIX_VIEWS)/ctt_top_SS.lib: export LANE_VIEWS := $(ECO2_LANE_VIEWS)
+$(ECO2_FIX_VIEWS)/ctt_top_SS.lib: $(ECO2_FIX_OUT)/ctt_top.gds $(call stamp,eco2-fix-views)
+	mkdir -p $(ECO2_FIX_VIEWS)
+	for view in WC:SS TC:TT BC:FF; do \
+	    $(call orfs_make,ctt_top) CORNER=$${view%%:*} run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl \
+	        ADDITIONAL_LIBS="$(TOP_SRAM_LIBS) $(ECO2_LANE_VIEWS)/ctt_lane_$${view##*:}.lib" \
+	        VIEW_CORNER=$${view##*:} VIEW_DIR=$(ECO2_FIX_VIEWS) \
+	        RUN_LOG_NAME_STEM=views_$${view##*:} > $(ECO2_FIX_VIEWS)/views_$${view##*:}.log 2>&1 \
+	        || { rm -f $@; exit 1; }; \
+	done
+
+eco2-views-top: $(ECO2_FIX_VIEWS)/ctt_top_SS.lib
+
+# The patch's own check against a patched database with one connection left
+# out (the first at the rectification point): the simulation must find the
+# difference and the script must fail.
+ECO2_PATCH_BAD := $(ECO2_FIX_DIR)/patch-bad
+
+.PHONY: eco2-patch-top-bad
+
+eco2-patch-top-bad: $(ECO2_FIX_TOP)/synth/ctt_top.v $(ECO2_FIX_RESULTS)/eco_0_start.odb
+	mkdir -p $(ECO2_PATCH_BAD)
+	$(PYTHON) $(PROJECT_DIR)/scripts/eco_spares.py --new $(ECO2_FIX_TOP)/synth/ctt_top.v \
+	    --routed $(ECO2_FIX_DIR)/patch/start.txt --liberty $(ECO2_FIX_LIBERTY) \
+	    --ignore "port:scan_out*" "macro:*/scan_in*" "register:scan_lockup_*" --fault \
+	    --tcl $(ECO2_PATCH_BAD)/patch.tcl --report $(ECO2_PATCH_BAD)/patch.json \
+	    > $(ECO2_PATCH_BAD)/patch.log 2>&1; status=$$?; tail -3 $(ECO2_PATCH_BAD)/patch.log; test $$status -eq 1
+	grep -q "^patched database differs from the new netlist at" $(ECO2_PATCH_BAD)/patch.log
+	test ! -e $(ECO2_PATCH_BAD)/patch.tcl

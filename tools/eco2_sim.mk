@@ -10,7 +10,7 @@ ECO2_CASES      := $(PROJECT_DIR)/tests/gen_eco2_cases.py
 ECO2_CASE_DIR   ?= $(PROJECT_DIR)/tests/cases/eco2
 
 ECO2_LANE_NETLIST ?= $(ECO2_DIR)/ctt_lane/final/ctt_lane.v
-ECO2_TOP_NETLIST  ?= $(ECO2_DIR)/ctt_top/final/ctt_top.v
+ECO2_TOP_NETLIST  ?= $(ECO2_DIR)/ctt_top/fix/ctt_top.v
 
 # $(1) design file of the copy
 eco2_files = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json, sys; \
@@ -143,3 +143,49 @@ eco2-bc0-missed: eco2-src
 	$(call eco2_top_files,$(ECO2_SIM_DIR)/bc0_missed,$(ECO2_RTL_FILES) $(CELL_SEQ_KIT))
 	$(call top_bench_runs,$(ECO2_SIM_DIR)/bc0_missed,,"bc0_missed +test=bc0_missed")
 	$(call eco_all_pass,$(ECO2_SIM_DIR)/bc0_missed,bc0_missed)
+
+# ============================================================================
+# Release 1.2's netlists
+# ============================================================================
+# The deskew campaign, the calibration latency and release 1.1's cases on
+# the lane's spare netlist and the top's metal-only netlist. The cases of
+# the calibration latency and the replaced frames are those of release 1.1.
+.PHONY: eco2-deskew-campaign-final eco2-cal-latency eco2-cal-latency-final eco2-replaced-final eco2-xcheck-top
+
+eco2-deskew-campaign-final: eco2-src $(CELL_MODELS_L) $(CELL_SEQ_L)
+	$(eco2_netlists_present)
+	$(call eco2_top_files,$(ECO2_DESKEW_DIR)_final,$(ECO2_GATE_FILES))
+	$(call top_bench_runs,$(ECO2_DESKEW_DIR)_final,-nospecify,$(call deskew_points,$(DESKEW_SEEDS)))
+	$(call deskew_table,$(ECO2_DESKEW_DIR)_final,$(DESKEW_SEEDS))
+
+eco2-cal-latency: eco2-cal-latency-rtl eco2-cal-latency-final
+
+eco2-cal-latency-final: eco2-src $(CELL_MODELS_L) $(CELL_SEQ_L)
+	$(eco2_netlists_present)
+	$(call eco2_top_files,$(ECO2_CAL_DIR)/final,$(ECO2_GATE_FILES),$(ECO2_CAL_CHECK))
+	python3 $(CAL_PROBES) --top $(ECO2_TOP_NETLIST) --lane $(ECO2_LANE_NETLIST) --samples $(SAMPLES) \
+	    --out $(ECO2_CAL_DIR)/final/cal_latency_probes.svh
+	$(call top_bench_runs,$(ECO2_CAL_DIR)/final,-nospecify +define+CTT_NETLIST +incdir+$(ECO2_CAL_DIR)/final, \
+	    $(foreach test,$(CAL_TESTS),"$(test) +test=$(test)"))
+	$(call cal_verdict,$(ECO2_CAL_DIR)/final)
+	for test in $(CAL_TESTS); do \
+	    grep -qx "FIGURE cal_latency_cycles 3" $(ECO2_CAL_DIR)/final/$$test.log || { echo "$$test: not 3 cycles"; exit 1; }; \
+	done
+
+eco2-replaced-final: eco2-src $(CELL_MODELS_L) $(CELL_SEQ_L)
+	$(eco2_netlists_present)
+	$(call eco2_top_files,$(ECO2_SIM_DIR)/replaced_final,$(ECO2_GATE_FILES))
+	$(call top_bench_runs,$(ECO2_SIM_DIR)/replaced_final,-nospecify,$(call eco_top_points,$(ECO_FINAL_POINTS)) \
+	    $(ECO_ALL_LANES) "bc0_missed +test=bc0_missed")
+	$(call eco_all_pass,$(ECO2_SIM_DIR)/replaced_final,$(call eco_point_names,$(ECO_FINAL_POINTS)) all7_27 bc0_missed)
+
+# Unknown control outputs of ECO 2's RTL
+ECO2_XCHECK_DIR := $(ECO2_SIM_DIR)/xcheck_top
+
+eco2-xcheck-top: eco2-src
+	rm -rf $(ECO2_XCHECK_DIR) && mkdir -p $(ECO2_XCHECK_DIR)
+	python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" \
+	    $(ECO2_SRC)/design.json | sed 's|^|$(PROJECT_DIR)/|' > $(ECO2_XCHECK_DIR)/files.f
+	grep -c "build/eco2/src/rtl/" $(ECO2_XCHECK_DIR)/files.f
+	ls $(SRAM_MODELS) $(CELL_SEQ_KIT) $(XCHECK_BENCH) >> $(ECO2_XCHECK_DIR)/files.f
+	$(call xcheck_run,$(ECO2_XCHECK_DIR),)
