@@ -165,7 +165,8 @@ HANDOFF_EXPECT := $(foreach level,$(LEVELS),$(addprefix $(level)/$(level),$(HAND
                       $(addprefix $(level)/,ocv.sdc ports.sdc scan_func.sdc)) \
                   ctt_top/ctt_top.resets.sdc ctt_top/ctt_top.flat.sdc ctt_top/macros.sdc
 
-handoff: views-lane views-top
+# Release 1.0's views; make handoff builds release 1.2's (below)
+handoff-release10: views-lane views-top
 	rm -rf $(HANDOFF_DIR)
 	$(call handoff_level,ctt_lane)
 	$(call handoff_level,ctt_top)
@@ -178,7 +179,7 @@ HANDOFF_FIGURES := build/timing/clock_targets/ctt_top_SS.log build/timing/clock_
                    build/sim/deskew/deskew.rst build/sim/deskew_final/deskew.rst \
                    build/timing/hold/ctt_top_$(hold_tag).rst build/timing/hold/ctt_lane_$(hold_tag).rst
 
-handoff-figures: handoff
+handoff-figures: handoff-release10
 	mkdir -p $(HANDOFF_DIR)/figures
 	for file in $(HANDOFF_FIGURES); do cp $$file $(HANDOFF_DIR)/figures/$$(echo $$file | sed "s|^build/||; s|/|_|g"); done
 	for run in rtl final; do \
@@ -291,7 +292,8 @@ ECO_SIGNOFF_STEPS := views-top feeds-eco1 signoff-lane-eco1 signoff-top-eco1 sca
 
 .PHONY: signoff-release10 feeds-eco1 signoff-lane-eco1 signoff-top-eco1 handoff-eco1 handoff-figures-eco1
 
-signoff:
+# Release 1.1 as it was signed off
+signoff-release11:
 	$(call signoff_steps,$(ECO_SIGNOFF_STEPS),$(ECO_STEP_VARS))
 
 feeds-eco1: eco-final-top
@@ -328,6 +330,62 @@ signoff-top-eco2-spares: eco2-spares
 
 signoff-top-eco2: eco2-fix-top feeds-eco2
 	$(SIGNOFF) run signoff/ctt_top_eco2.toml $(SIGNOFF_FLAGS) --out $(ECO2_DIR)/signoff/ctt_top
+
+# ============================================================================
+# Release 1.2: ECO 2 on release 1.1's layouts
+# ============================================================================
+# make signoff builds release 1.2: release 1.0's levels and ECO 1 from the
+# committed sources, the spare stage of both levels and DR-18's metal-only
+# fix of the top. It signs off the lane's spare layout, the top's spare
+# stage against release 1.1 (frozen and goals) and the fixed top, and runs
+# the own scripts on the release 1.2 layouts, netlists and RTL. The own
+# scripts read the ECO 2 build through TIMING_BUILD, the fixed top through
+# the top's netlist and DEF variables.
+ECO2_BUILD := $(CURDIR)/build/eco2
+ECO2_STEP_VARS := LANE_NETLIST=$(ECO2_BUILD)/ctt_lane/final/ctt_lane.v \
+                  TOP_NETLIST=$(ECO2_BUILD)/ctt_top/fix/ctt_top.v TIMING_BUILD=$(ECO2_BUILD) \
+                  TIMING_TOP_NETLIST=$(ECO2_BUILD)/ctt_top/fix/ctt_top.v \
+                  TOP_DEF=$(ECO2_BUILD)/ctt_top/fix/ctt_top.def
+ECO2_SIGNOFF_STEPS := eco2-views-top feeds-eco2 signoff-lane-eco2 signoff-top-eco2-spares signoff-top-eco2 \
+                      spare-report spare-report-bad scan-lane scan-top eco2-xcheck-top timing-lane timing-top \
+                      hold-cells-lane hold-cells-top eco2-dr18 eco2-dr18-release11 eco2-dr18-final \
+                      eco2-deskew-campaign eco2-deskew-campaign-final eco2-cal-latency eco2-replaced-top \
+                      eco2-bc0-missed eco2-replaced-final handoff-figures-eco2
+
+.PHONY: signoff signoff-release11 handoff handoff-release10 handoff-figures-eco2
+
+signoff:
+	$(call signoff_steps,$(ECO2_SIGNOFF_STEPS),$(ECO2_STEP_VARS))
+
+# Release 1.2's views, with fixed GDS dates: the lane's spare layout and the
+# top's metal-only fix
+ECO2_HANDOFF_DIR := build/eco2/handoff
+ECO2_TOP_SPEF    := $(ECO2_DIR)/fix/ctt_top/orfs/results/asap7/ctt_top/base/6_final.spef
+
+handoff: HANDOFF_GDS_EPOCH := 0
+handoff: eco2-views-lane eco2-views-top
+	rm -rf $(ECO2_HANDOFF_DIR)
+	$(call handoff_level,ctt_lane,build/eco2,$(ECO2_HANDOFF_DIR))
+	mkdir -p $(ECO2_HANDOFF_DIR)/ctt_top
+	cp build/eco2/ctt_top/fix/ctt_top.gds build/eco2/ctt_top/fix/ctt_top.v build/eco2/ctt_top/views/ctt_top.lef \
+	    build/eco2/ctt_top/views/ctt_top_SS.lib build/eco2/ctt_top/views/ctt_top_TT.lib \
+	    build/eco2/ctt_top/views/ctt_top_FF.lib $(ECO2_HANDOFF_DIR)/ctt_top/
+	cp $(ECO2_TOP_SPEF) $(ECO2_HANDOFF_DIR)/ctt_top/ctt_top.spef
+	cp constraints/ctt_top.*.sdc constraints/ocv.sdc constraints/ports.sdc constraints/scan_func.sdc \
+	    constraints/macros.sdc $(ECO2_HANDOFF_DIR)/ctt_top/
+	$(PYTHON) scripts/gds_records.py stamp --epoch $(HANDOFF_GDS_EPOCH) $(ECO2_HANDOFF_DIR)/ctt_top/ctt_top.gds
+	$(PYTHON) scripts/handoff_manifest.py --run "$(RUN)" $(addprefix --expect ,$(HANDOFF_EXPECT)) $(ECO2_HANDOFF_DIR)
+
+ECO2_HANDOFF_FIGURES := $(subst build/timing/,build/eco2/timing/,$(subst build/sim/deskew,build/eco2/sim/deskew,$(HANDOFF_FIGURES))) \
+                        build/eco2/spare_report.txt
+
+handoff-figures-eco2: handoff
+	mkdir -p $(ECO2_HANDOFF_DIR)/figures
+	for file in $(ECO2_HANDOFF_FIGURES); do cp $$file $(ECO2_HANDOFF_DIR)/figures/$$(echo $$file | sed "s|^build/eco2/||; s|/|_|g"); done
+	for run in rtl final; do \
+	    grep -h "FIGURE cal_latency_cycles" build/eco2/sim/cal_latency/$$run/*.log > $(ECO2_HANDOFF_DIR)/figures/cal_latency_$$run.txt || exit 1; \
+	done
+	$(PYTHON) scripts/handoff_manifest.py --run "$(RUN)" $(addprefix --expect ,$(HANDOFF_EXPECT)) $(ECO2_HANDOFF_DIR)
 
 # The hand-off GDS of release 1.1 carries fixed dates, so that a rebuild
 # gives the same checksums

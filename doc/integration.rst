@@ -734,19 +734,61 @@ its layout is not yet signed off.
 
 From release 1.2 on, both levels hold spare cells in groups named
 ``spare_gNN_TYPE_K`` with one tie cell each (the specification, section
-11.5): 79 groups in the lane and 560 at the top. A later fix at either
-level is made in metal only by the same stages as DR-18's. The new RTL goes
-in a patch in ``eco/`` applied after the earlier ones, the level is
-synthesized from it, and ``scripts/eco_spares.py`` cuts the fix from that
-netlist, maps it onto the free spares nearest to the logic that it joins and
-writes the connections. ``flow/eco2/metal.tcl`` makes them and routes the
-touched nets in the router's incremental mode, with no antenna diode and the
-fill unchanged, and the sign-off configuration then checks the base layers
-against the spare layout. A fix that the free spares cannot hold, or whose
-paths miss timing, needs a corrected spare plan and a new all-layer stage.
-The first metal-only run of DR-18 (run R32) used 80 spare gates and 3 spare
-flops at the top and missed setup, so the spares that remain after DR-18
-will be given with its final run.
+11.5): 79 groups in the lane and 560 at the top. A later fix at either level
+is made in metal only by the stages that made DR-18's:
+
+1. The new RTL goes in a patch in ``eco/`` applied after the earlier ones,
+   with the reference model, the specification and a bench case that fails
+   on the old RTL first. The level is synthesized from the patched copy with
+   the release's settings (``make eco2-synth-top`` for the top).
+2. The spare layout is dumped (``flow/eco/dump.tcl``) and
+   ``scripts/eco_spares.py`` cuts the fix from the new netlist. A bus of
+   registers whose next state changed together is fixed at one old net
+   where that exists, at the pins where the old condition entered its logic;
+   a gate behind those pins that also feeds other ends is copied onto a spare
+   with the old value and those ends move onto the copy. The remaining
+   changed registers are walked back against the old gates and rewired
+   where they part. The new logic is mapped onto the spare types with the
+   latest input last, inverters folded into the gates before them and
+   NAND-NAND or NOR-NOR pairs folded into one OAI22 or AOI22, and each gate
+   takes the nearest free spare; new registers take spare flops on the clock
+   of the nearest register of the unit that ``--clock-unit`` names. The
+   patched netlist is simulated against the new one at every register, macro
+   input and port, and the script fails on any difference (``make
+   eco2-patch-top-bad`` shows it failing).
+3. ``flow/eco2/metal.tcl`` connects the pins and routes the touched nets in
+   the router's incremental mode, with no antenna diode and the fill
+   unchanged (``make eco2-route-top``). Setup is read at this stage; a path
+   that misses is read through the spares that it passes, and a fix that the
+   free spares cannot hold, or that no mapping on them closes, needs a
+   corrected spare plan and a new all-layer spare stage.
+4. The level's sign-off configuration takes ``[frozen]`` from the spare
+   layout with ``base_layers``, ports, pins, pin order and outline kept, and
+   goals of 0 cells added, 0 moved and a ceiling on rerouted nets of twice
+   the patch's pin connections (``signoff/ctt_top_eco2.toml``). Its
+   equivalence check proves the patch against the new netlist.
+5. A fix in the lane rebuilds the lane's views from its fixed layout; the
+   top's layout stays as it is, and the top is signed off again with the new
+   views.
+
+DR-18's fix at the top (run R34, ``runs/r34_rectification.rst``) took 30
+spare gates and 3 spare flops with 111 pin connections; the lane's spares
+are all free. Free spares after DR-18:
+
+================  ===============  ===============
+Type              ctt_lane         ctt_top
+================  ===============  ===============
+INVx1             158 of 158       1,117 of 1,120
+NAND2x1           158 of 158       1,118 of 1,120
+NOR2x1            158 of 158       1,118 of 1,120
+AND2x2            79 of 79         545 of 560
+OR2x2             79 of 79         553 of 560
+AOI22x1           79 of 79         560 of 560
+OAI22x1           79 of 79         559 of 560
+XOR2x1, XNOR2x1   79 of 79 each    560 of 560 each
+BUFx2             158 of 158       1,120 of 1,120
+SDFHx1            79 of 79         557 of 560
+================  ===============  ===============
 
 8.6 Hand-off constraints
 ------------------------

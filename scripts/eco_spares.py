@@ -1155,6 +1155,10 @@ def main():
                         help="unit whose registers give new registers their clock net")
     parser.add_argument("--tcl", required=True, help="patch data for the layout")
     parser.add_argument("--report", required=True, help="summary in JSON")
+    parser.add_argument("--fault", action="store_true",
+                        help="the check's own test: leave the first connection at a rectification "
+                             "point, or else the last connection, out of the patched database that "
+                             "is simulated, which must then fail")
     args = parser.parse_args()
 
     library = ec.Library(args.liberty)
@@ -1264,7 +1268,10 @@ def main():
         rename[chosen[index][0]] = flops[index - len(mapper.gates)]
     for name, cell in patch.clean_cells.items():
         patched.cells[rename.get(name, name)] = {"master": cell["master"], "pins": dict(cell["pins"])}
-    for name, pin, net in connect:
+    checked = list(connect)
+    if args.fault:
+        checked.remove(patch.extra_connect[0] if patch.extra_connect else connect[-1])
+    for name, pin, net in checked:
         patched.cells[rename.get(name, name)]["pins"][pin] = net
     patched_values = simulate(patched, library, 7, outputs)
     new_values = simulate(new, library, 7, outputs)
