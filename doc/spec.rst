@@ -919,7 +919,10 @@ cells maps onto 141 spares (58 AND2, 51 OR2, 14 XOR2, 13 INV, 2 NOR2, 2
 XNOR2, 1 OAI22), its top cone onto 8 AND2, and the first mapping of DR-18's
 fix at the top onto 80 gates (44 AND2, 13 OR2, 13 NOR2, 6 INV, 1 NAND2) and
 3 flops. Each level holds every type at least 1.36 times over the largest of
-these needs.
+these needs. The final mapping of DR-18's fix (run R34), which fixes the
+96 ``aln_crossing`` copies where the old release condition enters their
+logic, took 30 gates (15 AND2, 7 OR2, 3 INV, 2 NAND2, 2 NOR2, 1 OAI22) and
+3 flops of the top's spares.
 
 A spare joins its logic by metal alone, out to the spare and back, so the
 path through it gains the delay of that wire driven by an X1 spare. The

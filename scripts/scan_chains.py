@@ -15,6 +15,9 @@ MACRO_OUTPUTS = {"rd_out", "rdata_out"}
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bdhBDH][0-9a-fA-FxzXZ_]+|\d+|[(){}.,;:\[\]]")
 
 
+SPARE_PREFIX = "spare_"
+
+
 def norm(name):
     return name[1:] if name.startswith("\\") else name
 
@@ -223,14 +226,23 @@ def main():
         lengths.append(flops)
         inverts.append(invert)
 
-    # Every scan flop of the top module must sit on a chain
-    scan_flops = sum(1 for cell, _, _ in top.instances if cell.startswith("SDFH"))
+    # Every scan flop of the top module must sit on a chain, but the spare
+    # flops (named by the spare prefix), which the spare plan keeps off the
+    # chains. A spare flop that a metal-only fix took as a register is on
+    # no chain either, and is counted.
+    spares = [(cell, pins) for cell, name, pins in top.instances
+              if cell.startswith("SDFH") and name.startswith(SPARE_PREFIX)]
+    in_use = sum(1 for _, pins in spares if pins.get("QN"))
+    scan_flops = sum(1 for cell, _, _ in top.instances if cell.startswith("SDFH")) - len(spares)
     plain_flops = sum(1 for cell, _, _ in top.instances if cell.startswith("DFF"))
     traced = sum(lengths) - sum(
         partition_length(partitions[cell]) for cell, _, _ in top.instances
         if cell in partitions)
     print(f"{args.top}: {traced} of {scan_flops} scan flops on the chains, "
           f"{plain_flops} flops without scan")
+    if spares:
+        print(f"{args.top}: {len(spares)} spare flops off the chains, {in_use} of them "
+              f"registers of a metal-only fix and so not scanned")
     if traced != scan_flops:
         print(f"{args.top}: {scan_flops - traced} scan flops are on no chain")
         failed = True
