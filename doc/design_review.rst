@@ -317,10 +317,10 @@ named are the release 1.1 runs of the testbench description, section 6.
 |       |                                      |          | errors only once the crossing      | release 1.0.                         | in 1.1  |
 |       |                                      |          | counter is aligned (top).          |                                      |         |
 +-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
-| DR-18 | T = 20.0 and D from 74 to 55: frame  | low      | ECO 2 (section 6): after a         | top ``delay_change`` (12 runs),      | RTL     |
-|       | 6 is skipped but kept at the head,   |          | decrease the first three crossings | which fails every decrease on        | fixed,  |
-|       | lapped by frame 8 at 245.75, and     |          | after the flush are not released,  | release 1.1.                         | layout  |
-|       | pops at 248 and 249 set the fill     |          | and aln_crossing follows every     |                                      | open    |
+| DR-18 | T = 20.0 and D from 74 to 55: frame  | low      | ECO 2 (section 6): after a         | top ``delay_change`` (12 runs),      | fixed   |
+|       | 6 is skipped but kept at the head,   |          | decrease the first three crossings | which fails every decrease on        | in 1.2  |
+|       | lapped by frame 8 at 245.75, and     |          | after the flush are not released,  | release 1.1 and passes on ECO 2's    |         |
+|       | pops at 248 and 249 set the fill     |          | and aln_crossing follows every     | RTL and netlists (R34).              |         |
 |       | error although both delays are       |          | crossing that the release counter  |                                      |         |
 |       | legal. The lane rejoins at the third |          | reaches (specification, section    |                                      |         |
 |       | new release. Shared by release 1.0.  |          | 8).                                |                                      |         |

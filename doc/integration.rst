@@ -603,18 +603,22 @@ are run as below.
     make signoff RUN=R24
     make handoff RUN=R24
 
-``make signoff`` builds both levels to GDS and their views, regenerates the
-supply feed points, runs the sign-off command at each level and then the own
-scripts, and ends by copying the measured figures of the run into the
-hand-off folder. RUN names the run in the hand-off manifest. One level alone
+These were release 1.0's commands; the same sequence is now ``make
+signoff-release10`` and ``make handoff-release10``, and ``make signoff`` and
+``make handoff`` build release 1.2 (section 8.5) with its hand-off folder
+``build/eco2/handoff/``. Release 1.0's ``make signoff`` built both levels to
+GDS and their views, regenerated the supply feed points, ran the sign-off
+command at each level and then the own scripts, and ended by copying the
+measured figures of the run into the hand-off folder. RUN names the run in the hand-off manifest. One level alone
 is signed off with ``make signoff-lane`` or ``make signoff-top``, which run
 ``signoff run signoff/ctt_lane.toml`` and ``signoff run signoff/ctt_top.toml``.
 
 7.4 Hand-off views
 ------------------
 
-``make handoff`` collects the views of each level in its own folder under
-``build/handoff/``, as listed below, and a manifest with the size and
+``make handoff-release10`` collects release 1.0's views of each level in its
+own folder under ``build/handoff/``, as listed below (``make handoff`` the
+same files of release 1.2 under ``build/eco2/handoff/``), and a manifest with the size and
 SHA-256 of every file, the commit and the run name. The manifest of run R24
 lists 37 files, with the eight files of measured figures that ``make
 signoff`` copies into its ``figures`` folder (clock targets, deskew tables,
@@ -665,7 +669,11 @@ drops rest on that power and on the bump positions of section 2.2.
 
 The sign-off pending list is empty at run R24, so no check of release 1.0
 stands open. Release 1.1 is the ECO of section 8.4, signed off in run R30.
-Release 1.2 adds spare cells and DR-18's fix and is not yet signed off. The
+Release 1.2 adds spare cells and DR-18's fix; the lane's spare layout and
+the fixed top passed whole sign-off runs (R31, R34), the top's spare stage
+its frozen check against release 1.1 (R31), and its release run is still to
+be made.
+The three registers of DR-18's fix are not scanned (section 8.5). The
 review findings below give the state of each release and the workarounds
 that the chip team must keep to.
 
@@ -675,19 +683,19 @@ that the chip team must keep to.
 The review of the buffer's pointer crossing left two findings open in
 release 1.0 (the design review, section 4). Release 1.1 closes both in the
 design by ECO 1, and the review of that change found a third (the design
-review, section 5). The state of each finding and its workaround are listed
-below.
+review, section 5), which release 1.2 closes by ECO 2 (section 6). The
+state of each finding and its workaround are listed below.
 
-=====  =========================================  ===========  ===========
-ID     Finding                                    Release 1.0  Release 1.1
-=====  =========================================  ===========  ===========
-DR-16  a word captured while the writer replaces  open         closed
+=====  =========================================  ===========  ===========  ===========
+ID     Finding                                    Release 1.0  Release 1.1  Release 1.2
+=====  =========================================  ===========  ===========  ===========
+DR-16  a word captured while the writer replaces  open         closed       closed
        it passes as good, above the legal range
-DR-17  fill errors after a core reset that ends   open         closed
+DR-17  fill errors after a core reset that ends   open         closed       closed
        just after a vtx_bc0
-DR-18  fill errors and a late rejoin after a      open         open
+DR-18  fill errors and a late rejoin after a      open         open         closed
        RELEASE_DELAY decrease
-=====  =========================================  ===========  ===========
+=====  =========================================  ===========  ===========  ===========
 
 DR-16 concerns a release delay above the legal range. When D - T_k lies
 between 56.75 and 57.45 cycles, a word can be replaced shortly before its
@@ -726,8 +734,10 @@ on. The top testbench shows it on release 1.1's RTL for every decrease that
 it steps. ECO 2, for release 1.2, fixes it in the aligner: after a decrease
 the first three crossings after the flush are not released and every lane
 is aligned at the fourth without a fill error (the specification, section
-8). Release 1.2 carries the fix in metal only on the top's spare cells, and
-its layout is not yet signed off.
+8). Release 1.2 carries the fix in metal only on the top's spare cells (run
+R34, signed off; its release run is still to be made), so from release 1.2
+on no workaround is needed. Its three
+new registers sit on spare flops, which are on no scan chain (section 8.5).
 
 8.5 Spare cells and later fixes
 -------------------------------
@@ -773,7 +783,10 @@ is made in metal only by the stages that made DR-18's:
 
 DR-18's fix at the top (run R34, ``runs/r34_rectification.rst``) took 30
 spare gates and 3 spare flops with 111 pin connections; the lane's spares
-are all free. Free spares after DR-18:
+are all free. A spare flop that a fix takes as a register stays off the scan
+chains, as the plan leaves every spare flop: DR-18's ``jump_q`` and
+``skip_count[1:0]`` are not scanned, so scan test does not reach them or the
+logic that only they observe. Free spares after DR-18:
 
 ================  ===============  ===============
 Type              ctt_lane         ctt_top
@@ -793,8 +806,8 @@ SDFHx1            79 of 79         557 of 560
 8.6 Hand-off constraints
 ------------------------
 
-``make handoff`` copies the constraint files of each level as they stand in
-the project. Each mode file reads its sibling files from its own folder, so
+The hand-off targets copy the constraint files of each level as they stand
+in the project. Each mode file reads its sibling files from its own folder, so
 the files of one level must stay together. The functional and shift files of
 both levels also read ``/opt/signoff/sdc.tcl``, a file that belongs to the
 sign-off command's installation and is not in the hand-off. As handed off,

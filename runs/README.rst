@@ -63,6 +63,8 @@ R31  ctt_lane  sign-off      fc0be35, release 1.1's layouts     +40.1     0     
 R31  ctt_top   spares        fc0be35, release 1.1's layouts     +36.5     0         +6.4       0                0    8,359.7     r31_spares.rst
 R32  ctt_top   metal-only    e4e42f8, R31's top                 -480.6    -35,255   +6.5       0                0    8,359.7     r32_metal.rst
 R33  ctt_top   metal-only    ee7ec83, R31's top                 -448.0    -29,857   +6.5       0                0    8,359.7     r33_resubstitution.rst
+R34  ctt_top   metal-only    d3c3984, R31's top                 +4.9      0         +6.4       0                0    8,359.7     r34_rectification.rst
+R34  ctt_top   sign-off      d3c3984, R31's top                 +17.7     0         +3.1       n/a              0    8,359.7     r34_rectification.rst
 ===  ========  ============  =================================  ========  ========  =========  ===============  ===  ==========  ==========================
 
 R01 compared three values of SAMPLES at synthesis, whose own estimate of the
@@ -87,8 +89,9 @@ ce4e382, and the project's build reproduced its netlist exactly.
 R23 failed the lane's netlist simulation on one case and was stopped during
 the top's sign-off, so it has no top row.
 
-R31's to R33's stage rows are read from the flow's final report with
-extracted parasitics. R31's lane sign-off row is the sign-off command's
+R31's to R34's stage rows are read from the flow's final report with
+extracted parasitics; R34's sign-off row is the sign-off command's whole run
+of the fixed top with ``--record``. R31's lane sign-off row is the sign-off command's
 whole run of the spare layout with ``--record``, which ended in SIGNOFF
 PASS; a first run without it failed only its record item, since the
 configuration had no row yet.

@@ -66,3 +66,17 @@ ctt_top_eco1,setup_slack_ns,0.041258
 ctt_top_eco1,synth_cells,31791
 ctt_top_eco1,timed_endpoints,29930
 ctt_top_eco1,wire_length_um,751485
+ctt_top_eco2,bench_crossing_cycles,28
+ctt_top_eco2,cell_area_um2,8359.72
+ctt_top_eco2,core_area_um2,157280
+ctt_top_eco2,die_area_um2,160998
+ctt_top_eco2,excepted_endpoints,7554
+ctt_top_eco2,exceptions,24
+ctt_top_eco2,hold_slack_ns,0.003081
+ctt_top_eco2,max_delays_ns,1.491
+ctt_top_eco2,period_ns,0.891
+ctt_top_eco2,power_mw,251.513
+ctt_top_eco2,setup_slack_ns,0.017736
+ctt_top_eco2,synth_cells,31917
+ctt_top_eco2,timed_endpoints,29936
+ctt_top_eco2,wire_length_um,756609
