@@ -381,7 +381,9 @@ ECO2_HANDOFF_FIGURES := $(subst build/timing/,build/eco2/timing/,$(subst build/s
 
 handoff-figures-eco2: handoff
 	mkdir -p $(ECO2_HANDOFF_DIR)/figures
-	for file in $(ECO2_HANDOFF_FIGURES); do cp $$file $(ECO2_HANDOFF_DIR)/figures/$$(echo $$file | sed "s|^build/eco2/||; s|/|_|g"); done
+	for file in $(ECO2_HANDOFF_FIGURES); do \
+	    cp $$file $(ECO2_HANDOFF_DIR)/figures/$$(echo $$file | sed "s|^build/eco2/||; s|/|_|g") || exit 1; \
+	done
 	for run in rtl final; do \
 	    grep -h "FIGURE cal_latency_cycles" build/eco2/sim/cal_latency/$$run/*.log > $(ECO2_HANDOFF_DIR)/figures/cal_latency_$$run.txt || exit 1; \
 	done
