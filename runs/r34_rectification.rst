@@ -142,7 +142,21 @@ The scan trace now leaves the spare flops out of the flops that must sit on
 a chain (commit bc1e734); it counts 560 spare flops at the top, 3 of them
 DR-18's registers, which are not scanned.
 
-4 Not checked
+4 Rebuild and hand-off
+======================
+
+After the sign-off, commit 9640f04's ``make handoff-figures-eco2 RUN=R34``
+rebuilt the fix from its stages, since the mapping script had gained its
+``--fault`` option (its content stamp changed): the patch data, the fixed
+top's DEF and its netlist came out byte for byte equal to those signed off.
+It then wrote the fixed top's views (SS, TT, FF, one corner a session) and
+collected release 1.2's hand-off folder, ``build/eco2/handoff`` with 38
+files and fixed GDS dates, listed in the generated record
+``runs/r34_handoff.rst``. The lane's hold classes were run again under the
+tag R34 for that folder, on R31's lane layout. The picture
+``doc/images/ctt_top_eco2_routed.png`` is of R34's fixed top.
+
+5 Not checked
 =============
 
 The four trial routes R34a to R34d were judged at detailed route only. The
@@ -150,5 +164,5 @@ figures of section 1 for release 1.1's path are from a static timing session
 on the spare layout, not from a sign-off run. The release run of release
 1.2 (``make signoff`` with ``--release`` from an empty build folder) is not
 made yet, and the hand-off views of the fixed top were built after this
-sign-off from a rebuild of the fix (section 5). The three registers of the
+sign-off from a rebuild of the fix (section 4). The three registers of the
 fix are not on a scan chain.
