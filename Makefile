@@ -340,13 +340,17 @@ signoff-top-eco2: eco2-fix-top feeds-eco2
 # stage against release 1.1 (frozen and goals) and the fixed top, and runs
 # the own scripts on the release 1.2 layouts, netlists and RTL. The own
 # scripts read the ECO 2 build through TIMING_BUILD, the fixed top through
-# the top's netlist and DEF variables.
+# the top's netlist and DEF variables. Each release's stages read the
+# earlier release's layouts through content stamps, not as prerequisites,
+# so the steps build release 1.0, release 1.1, the spare layouts and the fix
+# in that order, each in a make of its own.
 ECO2_BUILD := $(CURDIR)/build/eco2
 ECO2_STEP_VARS := LANE_NETLIST=$(ECO2_BUILD)/ctt_lane/final/ctt_lane.v \
                   TOP_NETLIST=$(ECO2_BUILD)/ctt_top/fix/ctt_top.v TIMING_BUILD=$(ECO2_BUILD) \
                   TIMING_TOP_NETLIST=$(ECO2_BUILD)/ctt_top/fix/ctt_top.v \
                   TOP_DEF=$(ECO2_BUILD)/ctt_top/fix/ctt_top.def
-ECO2_SIGNOFF_STEPS := eco2-views-top feeds-eco2 signoff-lane-eco2 signoff-top-eco2-spares signoff-top-eco2 \
+ECO2_SIGNOFF_STEPS := views-top eco-views-top eco2-spares eco2-fix-top eco2-views-top \
+                      feeds-eco2 signoff-lane-eco2 signoff-top-eco2-spares signoff-top-eco2 \
                       spare-report spare-report-bad scan-lane scan-top eco2-xcheck-top timing-lane timing-top \
                       hold-cells-lane hold-cells-top eco2-dr18 eco2-dr18-release11 eco2-dr18-final \
                       eco2-deskew-campaign eco2-deskew-campaign-final eco2-cal-latency eco2-replaced-top \
