@@ -63,6 +63,10 @@ R31  ctt_lane  sign-off      fc0be35, release 1.1's layouts     +40.1     0     
 R31  ctt_top   spares        fc0be35, release 1.1's layouts     +36.5     0         +6.4       0                0    8,359.7     r31_spares.rst
 R32  ctt_top   metal-only    e4e42f8, R31's top                 -480.6    -35,255   +6.5       0                0    8,359.7     r32_metal.rst
 R33  ctt_top   metal-only    ee7ec83, R31's top                 -448.0    -29,857   +6.5       0                0    8,359.7     r33_resubstitution.rst
+R34  ctt_top   trial route   uncommitted (R34a), R31's top      -108.3    -2,302    +6.4       n/a              0    not kept    r34_rectification.rst
+R34  ctt_top   trial route   uncommitted (R34b), R31's top      -57.1     -430      +6.5       n/a              0    not kept    r34_rectification.rst
+R34  ctt_top   trial route   uncommitted (R34c), R31's top      -35.2     -82       +6.4       n/a              0    not kept    r34_rectification.rst
+R34  ctt_top   trial route   uncommitted (R34d), R31's top      -3.4      -6.8      +6.4       n/a              0    not kept    r34_rectification.rst
 R34  ctt_top   metal-only    d3c3984, R31's top                 +4.9      0         +6.4       0                0    8,359.7     r34_rectification.rst
 R34  ctt_top   sign-off      d3c3984, R31's top                 +17.7     0         +3.1       n/a              0    8,359.7     r34_rectification.rst
 ===  ========  ============  =================================  ========  ========  =========  ===============  ===  ==========  ==========================
@@ -91,7 +95,9 @@ the top's sign-off, so it has no top row.
 
 R31's to R34's stage rows are read from the flow's final report with
 extracted parasitics; R34's sign-off row is the sign-off command's whole run
-of the fixed top with ``--record``. R31's lane sign-off row is the sign-off command's
+of the fixed top with ``--record``. R34's trial-route rows are the four
+detailed routes that its record names R34a to R34d, each testing one change
+of the mapping before the final run; none was kept. R31's lane sign-off row is the sign-off command's
 whole run of the spare layout with ``--record``, which ended in SIGNOFF
 PASS; a first run without it failed only its record item, since the
 configuration had no row yet.
