@@ -735,7 +735,7 @@ it steps. ECO 2, for release 1.2, fixes it in the aligner: after a decrease
 the first three crossings after the flush are not released and every lane
 is aligned at the fourth without a fill error (the specification, section
 8). Release 1.2 carries the fix in metal only on the top's spare cells (run
-R34, signed off; its release run is still to be made), so from release 1.2
+R34, signed off, and the commit titled "Release 1.2"), so from release 1.2
 on no workaround is needed. Its three
 new registers sit on spare flops, which are on no scan chain (section 8.5).
 
