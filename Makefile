@@ -324,9 +324,12 @@ feeds-eco2: eco2-spares
 signoff-lane-eco2: eco2-views-lane feeds-eco2
 	$(SIGNOFF) run signoff/ctt_lane_eco2.toml $(SIGNOFF_FLAGS) --out $(ECO2_DIR)/signoff/ctt_lane
 
-# The top's spare stage against release 1.1's top, in a folder of its own
+# The top's spare stage against release 1.1's top, in a folder of its own.
+# The goals include the locked limits' goals on die area and crossing cycles,
+# whose figures the placement and bench checks measure: without them the
+# goals check fails for want of figures (release run R35).
 signoff-top-eco2-spares: eco2-spares
-	$(call signoff_only,ctt_top_eco2_spares,frozen$(comma)goals,ctt_top_eco2_spares)
+	$(call signoff_only,ctt_top_eco2_spares,frozen$(comma)goals$(comma)placement$(comma)bench,ctt_top_eco2_spares)
 
 signoff-top-eco2: eco2-fix-top feeds-eco2
 	$(SIGNOFF) run signoff/ctt_top_eco2.toml $(SIGNOFF_FLAGS) --out $(ECO2_DIR)/signoff/ctt_top

@@ -2,8 +2,9 @@
 # ctt_top_eco2_spares.toml : the top's spare stage against release 1.1
 # ----------------------------------------------------------------------------
 # Checks only that the spare stage kept every start cell (make
-# signoff-top-eco2-spares runs frozen and goals); the top's own sign-off of
-# release 1.2 is ctt_top_eco2.toml.
+# signoff-top-eco2-spares runs frozen and goals, with placement and bench for
+# the figures of the locked goals); the top's own sign-off of release 1.2 is
+# ctt_top_eco2.toml.
 include = ["signoff/ctt_top.limits.toml", "signoff/ctt_top.feeds.toml"]
 design  = "build/eco2/src/design.json"
 patience = 4
