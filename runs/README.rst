@@ -69,6 +69,10 @@ R34  ctt_top   trial route   uncommitted (R34c), R31's top      -35.2     -82   
 R34  ctt_top   trial route   uncommitted (R34d), R31's top      -3.4      -6.8      +6.4       n/a              0    not kept    r34_rectification.rst
 R34  ctt_top   metal-only    d3c3984, R31's top                 +4.9      0         +6.4       0                0    8,359.7     r34_rectification.rst
 R34  ctt_top   sign-off      d3c3984, R31's top                 +17.7     0         +3.1       n/a              0    8,359.7     r34_rectification.rst
+R35  ctt_lane  release       66b7cee, empty build folder        +40.1     0         +8.3       n/a              0    5,882.0     r35_release.rst
+R35  ctt_top   release       66b7cee, empty build folder        failed    n/a       n/a        n/a              n/a  8,359.7     r35_release.rst
+R36  ctt_lane  release       686e1a9, empty build folder        +40.1     0         +8.3       n/a              0    5,882.0     r36_release.rst
+R36  ctt_top   release       686e1a9, empty build folder        +17.7     0         +3.1       n/a              0    8,359.7     r36_release.rst
 ===  ========  ============  =================================  ========  ========  =========  ===============  ===  ==========  ==========================
 
 R01 compared three values of SAMPLES at synthesis, whose own estimate of the
@@ -102,3 +106,7 @@ whole run of the spare layout with ``--record``, which ended in SIGNOFF
 PASS; a first run without it failed only its record item, since the
 configuration had no row yet.
 
+R35's top row failed at the spare-stage check's goals, and its whole
+sign-off of the fixed top was stopped in its DRC check, so it has no slack
+figures of its own (``runs/r35_release.rst``). R36 is release 1.2's release
+run; its layouts equal R31's and R34's byte for byte.
