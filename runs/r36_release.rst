@@ -145,13 +145,31 @@ group at the same distance. The last two show that
 ``scripts/clock_targets.tcl`` and ``scripts/spare_report.py`` fix no order
 among equal entries; their figures are unchanged.
 
-5 CI
+5 Releases 1.0 and 1.1 from the same build
+==========================================
+
+After the run, ``make handoff-eco1 RUN=R36`` and ``make handoff-release10
+RUN=R36`` in the same clone and build folder collected the views of the
+release 1.1 and release 1.0 layouts that R36 had built on the way (copies,
+nothing was built again). ``make handoff-compare`` against R30's record
+(``runs/r30_handoff.rst``) found all 29 views of release 1.1 equal, the GDS
+included, and R30's eight figure files missing, since R36 measures figures
+on the release 1.2 layouts only. Against R26's record
+(``runs/r26_handoff.rst``), the 27 netlist, LEF, Liberty, SPEF and
+constraint files of release 1.0 were equal, the two GDS files had the same
+sizes and other checksums (release 1.0's target does not fix the GDS write
+dates; R28 showed such files to differ in their dated records alone, and
+that record diff was not repeated here, as R26's GDS files are no longer on
+the machine), and the eight figure files were missing. The sign-off
+configurations of releases 1.0 and 1.1 were not run in R36.
+
+6 CI
 ====
 
 A clean-clone run of ``.ci/run`` at 686e1a9, started at 06:06 UTC while R36
 ran its simulations, passed in 1,156 s (19.3 min).
 
-6 Not checked
+7 Not checked
 =============
 
 The lock check was not run in the release clone (see section 1). Releases
