@@ -2,10 +2,12 @@
 # eco2_sim.mk : simulator runs of the ECO 2 testbenches
 # ----------------------------------------------------------------------------
 # Included after tools/eco_sim.mk and eco/eco2.mk, whose run macros, cell
-# models and ECO2_SRC it uses.
-ECO2_SIM_DIR    := $(ECO2_DIR)/sim
-ECO2_TOP_BENCH  := $(ECO2_SRC)/tb/ctt_top_tb.sv
-ECO2_CAL_CHECK  := $(ECO2_SRC)/tb/cal_latency_check.sv
+# models and ECO2_SRC it uses. ECO2_SIM_SRC and ECO2_SIM_DIR let a later
+# ECO run the same cases on its own sources, into a folder of its own.
+ECO2_SIM_SRC    ?= $(ECO2_SRC)
+ECO2_SIM_DIR    ?= $(ECO2_DIR)/sim
+ECO2_TOP_BENCH   = $(ECO2_SIM_SRC)/tb/ctt_top_tb.sv
+ECO2_CAL_CHECK   = $(ECO2_SIM_SRC)/tb/cal_latency_check.sv
 ECO2_CASES      := $(PROJECT_DIR)/tests/gen_eco2_cases.py
 ECO2_CASE_DIR   ?= $(PROJECT_DIR)/tests/cases/eco2
 
@@ -14,7 +16,7 @@ ECO2_TOP_NETLIST  ?= $(ECO2_DIR)/ctt_top/fix/ctt_top.v
 
 # $(1) design file of the copy
 eco2_files = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json, sys; \
-             print(' '.join(json.load(open(sys.argv[1]))['files']))" $(ECO2_SRC)/$(1)))
+             print(' '.join(json.load(open(sys.argv[1]))['files']))" $(ECO2_SIM_SRC)/$(1)))
 
 ECO2_RTL_FILES  = $(call eco2_files,design.json)
 ECO2_RTL11_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json, sys; \
@@ -84,14 +86,14 @@ eco2_dr18_runs = $(foreach point,$(1),"$(word 1,$(subst :, ,$(point))) +test=del
 
 ECO2_DR18_DIR := $(ECO2_SIM_DIR)/dr18
 
-eco2-dr18: eco2-src
+eco2-dr18: $(ECO2_SIM_SRC)/.done
 	$(call eco2_top_files,$(ECO2_DR18_DIR)/rtl,$(ECO2_RTL_FILES) $(CELL_SEQ_KIT))
 	$(call top_bench_runs,$(ECO2_DR18_DIR)/rtl,,$(call eco2_dr18_runs,$(ECO2_DR18_POINTS)))
 	grep -h "^DELAY" $(addprefix $(ECO2_DR18_DIR)/rtl/,$(addsuffix .log,$(call eco_point_names,$(ECO2_DR18_POINTS))))
 	$(call eco_all_pass,$(ECO2_DR18_DIR)/rtl,$(call eco_point_names,$(ECO2_DR18_POINTS)))
 
 # ECO 2's bench on release 1.1's RTL, kept going after the first failure
-eco2-dr18-release11: eco2-src11 eco2-src
+eco2-dr18-release11: eco2-src11 $(ECO2_SIM_SRC)/.done
 	$(call eco2_top_files,$(ECO2_DR18_DIR)/release11,$(ECO2_RTL11_FILES) $(CELL_SEQ_KIT))
 	grep -c "build/eco2/src11/rtl/top_aligner.sv" $(ECO2_DR18_DIR)/release11/files.f
 	$(call top_bench_runs,$(ECO2_DR18_DIR)/release11,, \
@@ -101,12 +103,12 @@ eco2-dr18-release11: eco2-src11 eco2-src
 	@echo "release 1.1 released too early after every listed decrease, and lapped the kept frame in the review's case"
 
 # Every point on release 1.1, for the record only
-eco2-dr18-release11-record: eco2-src11 eco2-src
+eco2-dr18-release11-record: eco2-src11 $(ECO2_SIM_SRC)/.done
 	$(call eco2_top_files,$(ECO2_DR18_DIR)/release11_record,$(ECO2_RTL11_FILES) $(CELL_SEQ_KIT))
 	$(call top_bench_runs,$(ECO2_DR18_DIR)/release11_record,,$(call eco2_dr18_runs,$(ECO2_DR18_POINTS),+keep_going)) \
 	    | sort -V
 
-eco2-dr18-final: eco2-src $(CELL_MODELS_L) $(CELL_SEQ_L)
+eco2-dr18-final: $(ECO2_SIM_SRC)/.done $(CELL_MODELS_L) $(CELL_SEQ_L)
 	$(eco2_netlists_present)
 	$(call eco2_top_files,$(ECO2_DR18_DIR)/final,$(ECO2_GATE_FILES))
 	$(call top_bench_runs,$(ECO2_DR18_DIR)/final,-nospecify,$(call eco2_dr18_runs,$(ECO2_DR18_POINTS)))
@@ -117,7 +119,7 @@ eco2-dr18-final: eco2-src $(CELL_MODELS_L) $(CELL_SEQ_L)
 # ============================================================================
 ECO2_DESKEW_DIR := $(ECO2_SIM_DIR)/deskew
 
-eco2-deskew-campaign: eco2-src
+eco2-deskew-campaign: $(ECO2_SIM_SRC)/.done
 	$(call eco2_top_files,$(ECO2_DESKEW_DIR),$(ECO2_RTL_FILES) $(CELL_SEQ_KIT))
 	$(call top_bench_runs,$(ECO2_DESKEW_DIR),,$(call deskew_points,$(DESKEW_SEEDS)))
 	$(call deskew_table,$(ECO2_DESKEW_DIR),$(DESKEW_SEEDS))
@@ -126,7 +128,7 @@ eco2-deskew-campaign: eco2-src
 # fit input register
 ECO2_CAL_DIR := $(ECO2_SIM_DIR)/cal_latency
 
-eco2-cal-latency-rtl: eco2-src
+eco2-cal-latency-rtl: $(ECO2_SIM_SRC)/.done
 	$(call eco2_top_files,$(ECO2_CAL_DIR)/rtl,$(ECO2_RTL_FILES) $(CELL_SEQ_KIT),$(ECO2_CAL_CHECK))
 	$(call top_bench_runs,$(ECO2_CAL_DIR)/rtl,,$(foreach test,$(CAL_TESTS),"$(test) +test=$(test)"))
 	$(call cal_verdict,$(ECO2_CAL_DIR)/rtl)
@@ -134,12 +136,12 @@ eco2-cal-latency-rtl: eco2-src
 	    grep -qx "FIGURE cal_latency_cycles 3" $(ECO2_CAL_DIR)/rtl/$$test.log || { echo "$$test: not 3 cycles"; exit 1; }; \
 	done
 
-eco2-replaced-top: eco2-src
+eco2-replaced-top: $(ECO2_SIM_SRC)/.done
 	$(call eco2_top_files,$(ECO2_SIM_DIR)/replaced_top,$(ECO2_RTL_FILES) $(CELL_SEQ_KIT))
 	$(call top_bench_runs,$(ECO2_SIM_DIR)/replaced_top,,$(call eco_top_points,$(ECO_TOP_POINTS)) $(ECO_ALL_LANES))
 	$(call eco_all_pass,$(ECO2_SIM_DIR)/replaced_top,$(call eco_point_names,$(ECO_TOP_POINTS)) all7_27)
 
-eco2-bc0-missed: eco2-src
+eco2-bc0-missed: $(ECO2_SIM_SRC)/.done
 	$(call eco2_top_files,$(ECO2_SIM_DIR)/bc0_missed,$(ECO2_RTL_FILES) $(CELL_SEQ_KIT))
 	$(call top_bench_runs,$(ECO2_SIM_DIR)/bc0_missed,,"bc0_missed +test=bc0_missed")
 	$(call eco_all_pass,$(ECO2_SIM_DIR)/bc0_missed,bc0_missed)
@@ -152,7 +154,7 @@ eco2-bc0-missed: eco2-src
 # the calibration latency and the replaced frames are those of release 1.1.
 .PHONY: eco2-deskew-campaign-final eco2-cal-latency eco2-cal-latency-final eco2-replaced-final eco2-xcheck-top
 
-eco2-deskew-campaign-final: eco2-src $(CELL_MODELS_L) $(CELL_SEQ_L)
+eco2-deskew-campaign-final: $(ECO2_SIM_SRC)/.done $(CELL_MODELS_L) $(CELL_SEQ_L)
 	$(eco2_netlists_present)
 	$(call eco2_top_files,$(ECO2_DESKEW_DIR)_final,$(ECO2_GATE_FILES))
 	$(call top_bench_runs,$(ECO2_DESKEW_DIR)_final,-nospecify,$(call deskew_points,$(DESKEW_SEEDS)))
@@ -160,7 +162,7 @@ eco2-deskew-campaign-final: eco2-src $(CELL_MODELS_L) $(CELL_SEQ_L)
 
 eco2-cal-latency: eco2-cal-latency-rtl eco2-cal-latency-final
 
-eco2-cal-latency-final: eco2-src $(CELL_MODELS_L) $(CELL_SEQ_L)
+eco2-cal-latency-final: $(ECO2_SIM_SRC)/.done $(CELL_MODELS_L) $(CELL_SEQ_L)
 	$(eco2_netlists_present)
 	$(call eco2_top_files,$(ECO2_CAL_DIR)/final,$(ECO2_GATE_FILES),$(ECO2_CAL_CHECK))
 	python3 $(CAL_PROBES) --top $(ECO2_TOP_NETLIST) --lane $(ECO2_LANE_NETLIST) --samples $(SAMPLES) \
@@ -172,7 +174,7 @@ eco2-cal-latency-final: eco2-src $(CELL_MODELS_L) $(CELL_SEQ_L)
 	    grep -qx "FIGURE cal_latency_cycles 3" $(ECO2_CAL_DIR)/final/$$test.log || { echo "$$test: not 3 cycles"; exit 1; }; \
 	done
 
-eco2-replaced-final: eco2-src $(CELL_MODELS_L) $(CELL_SEQ_L)
+eco2-replaced-final: $(ECO2_SIM_SRC)/.done $(CELL_MODELS_L) $(CELL_SEQ_L)
 	$(eco2_netlists_present)
 	$(call eco2_top_files,$(ECO2_SIM_DIR)/replaced_final,$(ECO2_GATE_FILES))
 	$(call top_bench_runs,$(ECO2_SIM_DIR)/replaced_final,-nospecify,$(call eco_top_points,$(ECO_FINAL_POINTS)) \
@@ -182,10 +184,10 @@ eco2-replaced-final: eco2-src $(CELL_MODELS_L) $(CELL_SEQ_L)
 # Unknown control outputs of ECO 2's RTL
 ECO2_XCHECK_DIR := $(ECO2_SIM_DIR)/xcheck_top
 
-eco2-xcheck-top: eco2-src
+eco2-xcheck-top: $(ECO2_SIM_SRC)/.done
 	rm -rf $(ECO2_XCHECK_DIR) && mkdir -p $(ECO2_XCHECK_DIR)
 	python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" \
-	    $(ECO2_SRC)/design.json | sed 's|^|$(PROJECT_DIR)/|' > $(ECO2_XCHECK_DIR)/files.f
-	grep -c "build/eco2/src/rtl/" $(ECO2_XCHECK_DIR)/files.f
+	    $(ECO2_SIM_SRC)/design.json | sed 's|^|$(PROJECT_DIR)/|' > $(ECO2_XCHECK_DIR)/files.f
+	grep -c "$(patsubst $(PROJECT_DIR)/%,%,$(ECO2_SIM_SRC))/rtl/" $(ECO2_XCHECK_DIR)/files.f
 	ls $(SRAM_MODELS) $(CELL_SEQ_KIT) $(XCHECK_BENCH) >> $(ECO2_XCHECK_DIR)/files.f
 	$(call xcheck_run,$(ECO2_XCHECK_DIR),)
