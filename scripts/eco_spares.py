@@ -171,6 +171,7 @@ class Patch:
         self.ignore = ignore + [f"register:{SPARE_PREFIX}*"]
         self.clean_cells = {name: {"master": cell["master"], "pins": dict(cell["pins"])}
                             for name, cell in routed.cells.items()}
+        self.behind = set()
         self.index(new)
         self.index(routed)
         self.tainted = set()
@@ -198,7 +199,7 @@ class Patch:
             self.routed_ends = ec.without(ec.data_inputs(netlist, self.library), self.ignore)
             self.by_key = defaultdict(list)
             for net, value in self.routed_values.items():
-                if net in netlist.driver and netlist.net_type.get(net) != "CLOCK":
+                if net in netlist.driver and netlist.net_type.get(net) != "CLOCK" and net not in self.behind:
                     self.by_key[ec.key(value)].append(net)
 
     def kind(self, netlist, name):
@@ -601,6 +602,7 @@ class Patch:
                 self.routed.cells[name]["pins"][pin] = copy_net
             self.extra_connect += [(name, pin, target) for name, pin in pins] + moves
             self.rectified.append((bus, net, pins, candidate, inverted, target))
+            self.mark_behind(target)
             self.fixed[target] = ~self.new_values[candidate] if inverted else self.new_values[candidate]
             for name, pin in pins:
                 print(f"  cut {name}/{pin}")
@@ -618,6 +620,24 @@ class Patch:
             raise SystemExit(f"rectification left {len(wrong)} ends unequal: {wrong[:5]}")
         return sorted(end for end in self.new_ends if end in self.routed_ends and end not in fixed_ends
                       and not self.same(self.new_ends[end], self.routed_ends[end])), groups
+
+    def mark_behind(self, target):
+        """Old nets that a rectification target now drives through gates.
+
+        They carry the new value only through the patch, so a cone that took
+        one of them as its source would close a loop through the target."""
+        self.routed.drivers_and_loads(self.library)
+        work = [target]
+        while work:
+            net = work.pop()
+            if net in self.behind:
+                continue
+            self.behind.add(net)
+            for name, _ in self.routed.loads.get(net, []):
+                if name is not None and self.kind(self.routed, name) == "logic":
+                    cell = self.routed.cells[name]
+                    work += [self.routed.net(cell["pins"][pin]) for pin in self.library.outputs(cell["master"])
+                             if pin in cell["pins"]]
 
     # ------------------------------------------------------------------------
     # Copies of the new cones at the cuts
@@ -681,7 +701,7 @@ class Patch:
                 elif driver and self.kind(self.routed, driver[0]) == "register":
                     seen.add(net)
             frontier = following
-        nets = sorted(net for net in seen if net in self.routed.driver
+        nets = sorted(net for net in seen if net in self.routed.driver and net not in self.behind
                       and self.routed.net_type.get(net) != "CLOCK")[:limit]
         self.pool_nets = nets
         self.pool = np.stack([self.routed_values[net] for net in nets]) if nets else None
