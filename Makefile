@@ -14,11 +14,14 @@ include tools/sim.mk
 include scripts/timing.mk
 include eco/eco.mk
 include eco/eco2.mk
+include eco/eco3.mk
 include tools/eco_sim.mk
 include tools/eco2_sim.mk
+include tools/eco3_sim.mk
 include tools/eco_flow.mk
 include tools/eco2_flow.mk
 include tools/eco2_fix.mk
+include tools/eco3_fix.mk
 
 CHECK_DIR := build/checks
 comma     := ,
@@ -359,9 +362,9 @@ ECO2_SIGNOFF_STEPS := views-top eco-views-top eco2-spares eco2-fix-top eco2-view
                       eco2-deskew-campaign eco2-deskew-campaign-final eco2-cal-latency eco2-replaced-top \
                       eco2-bc0-missed eco2-replaced-final handoff-figures-eco2
 
-.PHONY: signoff signoff-release11 handoff handoff-release10 handoff-figures-eco2
+.PHONY: signoff signoff-release11 signoff-release12 handoff handoff-eco2 handoff-release10 handoff-figures-eco2
 
-signoff:
+signoff-release12:
 	$(call signoff_steps,$(ECO2_SIGNOFF_STEPS),$(ECO2_STEP_VARS))
 
 # Release 1.2's views, with fixed GDS dates: the lane's spare layout and the
@@ -369,8 +372,8 @@ signoff:
 ECO2_HANDOFF_DIR := build/eco2/handoff
 ECO2_TOP_SPEF    := $(ECO2_DIR)/fix/ctt_top/orfs/results/asap7/ctt_top/base/6_final.spef
 
-handoff: HANDOFF_GDS_EPOCH := 0
-handoff: eco2-views-lane eco2-views-top
+handoff-eco2: HANDOFF_GDS_EPOCH := 0
+handoff-eco2: eco2-views-lane eco2-views-top
 	rm -rf $(ECO2_HANDOFF_DIR)
 	$(call handoff_level,ctt_lane,build/eco2,$(ECO2_HANDOFF_DIR))
 	mkdir -p $(ECO2_HANDOFF_DIR)/ctt_top
@@ -386,7 +389,7 @@ handoff: eco2-views-lane eco2-views-top
 ECO2_HANDOFF_FIGURES := $(subst build/timing/,build/eco2/timing/,$(subst build/sim/deskew,build/eco2/sim/deskew,$(HANDOFF_FIGURES))) \
                         build/eco2/spare_report.txt
 
-handoff-figures-eco2: handoff
+handoff-figures-eco2: handoff-eco2
 	mkdir -p $(ECO2_HANDOFF_DIR)/figures
 	for file in $(ECO2_HANDOFF_FIGURES); do \
 	    cp $$file $(ECO2_HANDOFF_DIR)/figures/$$(echo $$file | sed "s|^build/eco2/||; s|/|_|g") || exit 1; \
@@ -417,6 +420,65 @@ handoff-figures-eco1: handoff-eco1
 	    grep -h "FIGURE cal_latency_cycles" build/eco/sim/cal_latency/$$run/*.log > $(ECO_HANDOFF_DIR)/figures/cal_latency_$$run.txt || exit 1; \
 	done
 	$(PYTHON) scripts/handoff_manifest.py --run "$(RUN)" $(addprefix --expect ,$(HANDOFF_EXPECT)) $(ECO_HANDOFF_DIR)
+
+# ============================================================================
+# ECO 3: the history flush on release 1.2's layouts
+# ============================================================================
+# make signoff builds releases 1.0, 1.1 and 1.2 from the committed sources,
+# makes ECO 3's metal-only fix of the lane on release 1.2's spare layout and
+# carries the fixed lane into release 1.2's top. It signs off both levels and
+# runs the own scripts on the new layouts, netlists and RTL. The own scripts
+# read the ECO 3 build through TIMING_BUILD and the netlist variables, and
+# release 1.2's cases through ECO2_SIM_SRC.
+.PHONY: feeds-eco3 signoff-lane-eco3 signoff-top-eco3 handoff-figures-eco3
+
+feeds-eco3: eco3-final-top
+	mkdir -p $(ECO3_DIR)/feeds
+	$(PYTHON) scripts/feed_points.py --top-def $(ECO3_DIR)/ctt_top/final/ctt_top.def \
+	    --lane-def $(ECO3_DIR)/ctt_lane/final/ctt_lane.def \
+	    --top-out $(ECO3_DIR)/feeds/ctt_top.feeds.toml --lane-out $(ECO3_DIR)/feeds/ctt_lane.feeds.toml
+
+signoff-lane-eco3: eco3-views-lane feeds-eco3
+	$(SIGNOFF) run signoff/ctt_lane_eco3.toml $(SIGNOFF_FLAGS) --out $(ECO3_DIR)/signoff/ctt_lane
+
+signoff-top-eco3: eco3-views-top feeds-eco3
+	$(SIGNOFF) run signoff/ctt_top_eco3.toml $(SIGNOFF_FLAGS) --out $(ECO3_DIR)/signoff/ctt_top
+
+ECO3_BUILD := $(CURDIR)/build/eco3
+ECO3_STEP_VARS := LANE_NETLIST=$(ECO3_BUILD)/ctt_lane/final/ctt_lane.v \
+                  TOP_NETLIST=$(ECO3_BUILD)/ctt_top/final/ctt_top.v TIMING_BUILD=$(ECO3_BUILD)
+ECO3_SIGNOFF_STEPS := views-top eco-views-top eco2-spares eco2-fix-top eco3-views-lane eco3-views-top \
+                      feeds-eco3 signoff-lane-eco3 signoff-top-eco3 eco3-patch-lane-bad \
+                      scan-lane scan-top eco3-xcheck-top timing-lane timing-top hold-cells-lane hold-cells-top \
+                      eco3-flush eco3-flush-release12 eco3-flush-final eco3-dr18 eco3-dr18-final \
+                      eco3-deskew-campaign eco3-deskew-campaign-final eco3-cal-latency eco3-replaced-top \
+                      eco3-bc0-missed eco3-replaced-final handoff-figures-eco3
+
+signoff:
+	$(call signoff_steps,$(ECO3_SIGNOFF_STEPS),$(ECO3_STEP_VARS))
+
+# ECO 3's views, with fixed GDS dates
+ECO3_HANDOFF_DIR := build/eco3/handoff
+
+handoff: HANDOFF_GDS_EPOCH := 0
+handoff: eco3-views-lane eco3-views-top
+	rm -rf $(ECO3_HANDOFF_DIR)
+	$(call handoff_level,ctt_lane,build/eco3,$(ECO3_HANDOFF_DIR))
+	$(call handoff_level,ctt_top,build/eco3,$(ECO3_HANDOFF_DIR))
+	cp constraints/macros.sdc $(ECO3_HANDOFF_DIR)/ctt_top/
+	$(PYTHON) scripts/handoff_manifest.py --run "$(RUN)" $(addprefix --expect ,$(HANDOFF_EXPECT)) $(ECO3_HANDOFF_DIR)
+
+ECO3_HANDOFF_FIGURES := $(subst build/timing/,build/eco3/timing/,$(subst build/sim/deskew,build/eco3/sim/deskew,$(HANDOFF_FIGURES)))
+
+handoff-figures-eco3: handoff
+	mkdir -p $(ECO3_HANDOFF_DIR)/figures
+	for file in $(ECO3_HANDOFF_FIGURES); do \
+	    cp $$file $(ECO3_HANDOFF_DIR)/figures/$$(echo $$file | sed "s|^build/eco3/||; s|/|_|g") || exit 1; \
+	done
+	for run in rtl final; do \
+	    grep -h "FIGURE cal_latency_cycles" build/eco3/sim/cal_latency/$$run/*.log > $(ECO3_HANDOFF_DIR)/figures/cal_latency_$$run.txt || exit 1; \
+	done
+	$(PYTHON) scripts/handoff_manifest.py --run "$(RUN)" $(addprefix --expect ,$(HANDOFF_EXPECT)) $(ECO3_HANDOFF_DIR)
 
 signoff-lane: views-lane
 	$(SIGNOFF) run signoff/ctt_lane.toml $(SIGNOFF_FLAGS) --out build/signoff/ctt_lane

@@ -1,0 +1,289 @@
+--- a/tb/ctt_top_tb.sv
++++ b/tb/ctt_top_tb.sv
+@@ -1457,6 +1457,22 @@
+     localparam int TAKE_FIRST = 2;
+     localparam int TAKE_LAST  = 4;
+ 
++    // +test=delay_flush places its first write so that the core takes it at
++    // gap edge R + 50, 51 or 52 (+take). The placement counts 4 edges from
++    // the first sample of the request to the take, the end of the span
++    // above, which is what the RTL takes when the gap is already open. The
++    // take itself is measured at the lane ports. Every later write is sent
++    // as soon as the one before it completes, so it waits through that
++    // write's restart.
++    localparam int TAKE_EDGE_FIRST = 50;
++    localparam int TAKE_EDGE_LAST  = 52;
++    localparam int REQUEST_TO_TAKE = 4;
++    localparam int TAKE_TO_FLUSH   = 3;
++
++    bit         flush_test;
++    int         take_offset;
++    logic [7:0] frame_errors_due;
++
+     bit     delay_test;
+     bit     change_done = 1'b0;
+     int     changes;
+@@ -1568,6 +1584,19 @@
+         return 1'b0;
+     endfunction
+ 
++    // L or Y + n of the latest flush that flags a crossing, for the messages
++    function automatic string flagged_name(longint crossing);
++        for (int i = flushes - 1; i >= 0; i--) begin
++            if (crossing >= rejoin_first[i] && crossing <= rejoin_first[i] + SAMPLES - 2) begin
++                return (crossing == rejoin_first[i]) ? "Y" : $sformatf("Y + %0d", crossing - rejoin_first[i]);
++            end
++            if (crossing == flushed_last[i]) begin
++                return "L";
++            end
++        end
++        return "";
++    endfunction
++
+     // ------------------------------------------------------------------------
+     // Slots of the delay change runs
+     // ------------------------------------------------------------------------
+@@ -1604,7 +1633,8 @@
+         crossings_checked++;
+         if (count != expected_count || words !== expected_words) begin
+             fail($sformatf("crossing %0d%s: expected %s, got %s", crossing,
+-                           fitted_flagged(crossing) ? " (lane flag after a flush)" : "",
++                           fitted_flagged(crossing) ? $sformatf(" (lane flag after a flush, %s)",
++                                                                flagged_name(crossing)) : "",
+                            words_text(expected_count, expected_words), words_text(count, words)));
+         end
+     endtask
+@@ -1738,6 +1768,100 @@
+         return (rejoin[0] == rejoin[1]) ? rejoin[0] : -1;
+     endfunction
+ 
++    // ------------------------------------------------------------------------
++    // Takes of the flush runs
++    // ------------------------------------------------------------------------
++    // Edge that takes a write whose request the core first samples at
++    // first_sample. It lies in the gap of the first released crossing whose
++    // gap is still open then, which is returned in crossing.
++    function automatic longint gap_take(longint first_sample, output longint crossing);
++        longint gap;
++
++        crossing = 0;
++        while (crossing < MAX_MODEL) begin
++            gap = slot_edge_of(crossing) - OUTPUT_LAG + TAKE_EDGE_FIRST;
++            if (gap + TAKE_EDGE_LAST - TAKE_EDGE_FIRST >= first_sample + REQUEST_TO_TAKE) begin
++                return (gap > first_sample + REQUEST_TO_TAKE) ? gap : first_sample + REQUEST_TO_TAKE;
++            end
++            crossing = next_released(crossing);
++        end
++        return -1;
++    endfunction
++
++    // Crossing Y for a flush at edge F. After a decrease it is the fourth
++    // crossing whose edge with the new delay comes after F.
++    function automatic longint rejoin_after(longint last, longint old_delay, longint new_delay,
++                                            longint flush_edge);
++        int count;
++
++        if (new_delay > old_delay) begin
++            return rejoin_at(last, old_delay, new_delay);
++        end
++        count = 0;
++        for (longint crossing = last + 1; crossing < MAX_MODEL; crossing++) begin
++            if (release_edge(crossing, new_delay) > flush_edge) begin
++                count++;
++                if (count == 4) begin
++                    return crossing;
++                end
++            end
++        end
++        return -1;
++    endfunction
++
++    // Flushes seen at the lane ports, by the edge F at which the lanes
++    // sample them. The port belongs to the lane in the RTL and the netlists.
++    logic [LANES-1:0] lane_flush;
++    longint           flush_seen [$];
++
++    assign lane_flush = {dut.u_lane7.aln_flush, dut.u_lane6.aln_flush, dut.u_lane5.aln_flush,
++                         dut.u_lane4.aln_flush, dut.u_lane3.aln_flush, dut.u_lane2.aln_flush,
++                         dut.u_lane1.aln_flush, dut.u_lane0.aln_flush};
++
++    always @(negedge core_clk) begin
++        if (running && flush_test && !change_done) begin
++            if (lane_flush === '1) begin
++                flush_seen.push_back(core_edges);
++            end
++            else if (lane_flush !== '0) begin
++                fail($sformatf("aln_flush is %b across the lanes", lane_flush));
++            end
++        end
++    end
++
++    function automatic string edge_text(longint offset);
++        return (offset < 0) ? $sformatf("R - %0d", -offset) : $sformatf("R + %0d", offset);
++    endfunction
++
++    // The take of a write from its flush at the lane ports
++    task automatic check_take(input int step, input longint first_sample, input longint gap_crossing,
++                              input longint planned, input longint last, input longint first);
++        longint gap_release;
++        longint taken;
++
++        gap_release = slot_edge_of(gap_crossing) - OUTPUT_LAG;
++        checks++;
++        if (flush_seen.size() != 1) begin
++            fail($sformatf("write %0d: %0d flushes at the lane ports, 1 expected", step, flush_seen.size()));
++            return;
++        end
++        taken = flush_seen.pop_front() - TAKE_TO_FLUSH;
++        $display("TAKE %0d to %0d: write %0d sampled at edge %s and taken at edge %s of crossing %0d, planned %s, F at %s, last old release %0d, first new release %0d",
++                 change_value[step - 1], change_value[step], step, edge_text(first_sample - gap_release),
++                 edge_text(taken - gap_release), gap_crossing, edge_text(planned - gap_release),
++                 edge_text(taken + TAKE_TO_FLUSH - gap_release), last, first);
++        if (taken != planned) begin
++            fail($sformatf("write %0d taken at edge %s of crossing %0d, planned %s", step,
++                           edge_text(taken - gap_release), gap_crossing, edge_text(planned - gap_release)));
++        end
++        if (step == 1 && planned - gap_release != take_offset) begin
++            fail($sformatf("write 1 planned at edge %s, +take=%0d", edge_text(planned - gap_release), take_offset));
++        end
++        if (planned - gap_release < TAKE_EDGE_LAST) begin
++            frame_errors_due = 8'hFF;
++        end
++    endtask
++
+     // APB access whose setup phase ends at pclk rising edge index
+     task automatic placed_access(input apb_op_t op, input longint index, output longint first_sample,
+                                  output longint done);
+@@ -1764,6 +1888,8 @@
+         longint  first;
+         longint  status_sample;
+         longint  end_edge;
++        longint  take_edge;
++        longint  gap_crossing;
+         apb_op_t op;
+ 
+         // Model slots
+@@ -1808,18 +1934,38 @@
+             if (step == 1) begin
+                 index = pclk_for_core(release_edge(crossing, old_delay) + write_offset);
+             end
++            else if (flush_test) begin
++                index = pclk_edges + 1;
++            end
+             else begin
+                 index = pclk_for_core(release_edge(crossing, old_delay) + 2);
+             end
+             first_sample = core_after_pclk(index);
+-            last = flushed_at(first_sample, old_delay);
++
++            // A flush run knows its take edge, and a later write must still
++            // find the restart of the one before it running
++            if (flush_test) begin
++                if (step > 1 && first_sample >= release_edge(first, old_delay)) begin
++                    fail($sformatf("write %0d sampled at edge %0d, after crossing Y %0d of write %0d at %0d", step,
++                                   first_sample - crossing_zero, first, step - 1,
++                                   release_edge(first, old_delay) - crossing_zero));
++                    return;
++                end
++                take_edge = gap_take(first_sample, gap_crossing);
++                crossing = gap_crossing;
++                last = gap_crossing + 1;
++            end
++            else begin
++                last = flushed_at(first_sample, old_delay);
++            end
+             if (last < 0) begin
+                 fail($sformatf("write %0d: a gap starts while the core takes the write", step));
+                 return;
+             end
+             first = last;
+             if (new_delay != old_delay) begin
+-                first = rejoin_at(last, old_delay, new_delay);
++                first = flush_test ? rejoin_after(last, old_delay, new_delay, take_edge + TAKE_TO_FLUSH)
++                                   : rejoin_at(last, old_delay, new_delay);
+                 if (first < 0) begin
+                     fail($sformatf("%0d to %0d: the first new release depends on the flush edge inside the gap",
+                                    old_delay, new_delay));
+@@ -1846,6 +1992,12 @@
+                 fail($sformatf("write of %0d acknowledged at edge %0d, before its gap at %0d", new_delay,
+                                done - crossing_zero, release_edge(last - 1, old_delay) + GAP_FIRST - crossing_zero));
+             end
++            if (flush_test) begin
++                check_take(step, first_sample, gap_crossing, take_edge, last, first);
++                if (step < changes) begin
++                    continue;
++                end
++            end
+ 
+             // STATUS in crossing Y, or at once after a write of the same value
+             if (new_delay != old_delay) begin
+@@ -1862,8 +2014,8 @@
+             placed_access(op, index, status_sample, done);
+             status_sample += TAKE_FIRST;
+             if (new_delay != old_delay) begin
+-                $display("DELAY %0d to %0d: write sampled at edge R + %0d of crossing %0d, last old release %0d, first new release %0d, STATUS taken at edge R + %0d of crossing %0d",
+-                         old_delay, new_delay, first_sample - release_edge(crossing, old_delay), crossing,
++                $display("DELAY %0d to %0d: write sampled at edge %s of crossing %0d, last old release %0d, first new release %0d, STATUS taken at edge R + %0d of crossing %0d",
++                         old_delay, new_delay, edge_text(first_sample - release_edge(crossing, old_delay)), crossing,
+                          last, first, (status_sample - release_edge(0, new_delay)) % 28,
+                          (status_sample - release_edge(0, new_delay)) / 28);
+                 checks++;
+@@ -1879,8 +2031,16 @@
+ 
+             // No fill error so far. The flush of a change leaves frame errors,
+             // which are cleared, and a write of the same value leaves none.
+-            apb_queue.push_back(make_op(1'b0, REG_ERRORS, 32'h0, (new_delay != old_delay) ? 32'hFF00 : 32'hFFFF00,
+-                                        EXPECT_OK, $sformatf("ERRORS after the write of %0d", new_delay)));
++            // A flush run expects a frame error of every lane exactly when a
++            // write cut its crossing L.
++            if (flush_test) begin
++                apb_queue.push_back(make_op(1'b0, REG_ERRORS, {8'd0, frame_errors_due, 16'd0}, 32'hFFFF00,
++                                            EXPECT_OK, $sformatf("ERRORS after the write of %0d", new_delay)));
++            end
++            else begin
++                apb_queue.push_back(make_op(1'b0, REG_ERRORS, 32'h0, (new_delay != old_delay) ? 32'hFF00 : 32'hFFFF00,
++                                            EXPECT_OK, $sformatf("ERRORS after the write of %0d", new_delay)));
++            end
+             apb_queue.push_back(make_op(1'b1, REG_ERRORS, 32'hFFFF00, 32'hFFFFFFFF, EXPECT_OK,
+                                         "ERRORS clear"));
+             apb_idle_wait();
+@@ -1968,7 +2128,8 @@
+         // A replaced-word run takes its case from the class of its D - T.
+         case_name = (test_name == "deskew" || test_name == "scan_hunt") ? "deskew_min" : test_name;
+         prefix = {"tests/cases/top_", case_name, "_"};
+-        delay_test = (test_name == "delay_change");
++        flush_test = (test_name == "delay_flush");
++        delay_test = (test_name == "delay_change") || flush_test;
+         if (delay_test) begin
+             prefix = "tests/cases/eco2/top_delay_change_";
+         end
+@@ -2211,6 +2372,19 @@
+             endcase
+             write_crossing = 8;
+             void'($value$plusargs("write_crossing=%d", write_crossing));
++
++            // A flush run places its first write by its take edge
++            frame_errors_due = 8'h00;
++            if (flush_test) begin
++                take_offset = TAKE_EDGE_LAST;
++                void'($value$plusargs("take=%d", take_offset));
++                if (take_offset < TAKE_EDGE_FIRST || take_offset > TAKE_EDGE_LAST) begin
++                    $display("BENCH FAIL %s: +take=%0d is not a gap edge from %0d to %0d", test_name,
++                             take_offset, TAKE_EDGE_FIRST, TAKE_EDGE_LAST);
++                    $finish;
++                end
++                write_offset = take_offset - REQUEST_TO_TAKE;
++            end
+         end
+ 
+         delay_modes[0] = int'(param_mem[11]);
+@@ -2241,6 +2415,9 @@
+                     fail($sformatf("new release delay %0d outside the legal range %0d to %0d",
+                                    change_value[i], legal_low, legal_high));
+                 end
++                if (flush_test && change_value[i] == change_value[i - 1]) begin
++                    fail($sformatf("write %0d of a flush run repeats the delay %0d", i, change_value[i]));
++                end
+             end
+             pieces = 1;
+             piece_first[0] = 0;
