@@ -275,14 +275,33 @@ the synchronized acknowledge is low again. The wait states are listed below.
 +----------------------------------------------------+------------------------------------------------------+
 | access applied in the calibration gap              | up to 3 more while the gap is awaited                |
 +----------------------------------------------------+------------------------------------------------------+
+| the same, from V until the gap of crossing 0       | up to (D + 48) / 11.2 more, rounded up               |
++----------------------------------------------------+------------------------------------------------------+
+| the same, after RELEASE_DELAY rises by n cycles,   | up to (n + 26) / 11.2 more, rounded up               |
+| until the gap of the first new release             |                                                      |
++----------------------------------------------------+------------------------------------------------------+
+| the same, after RELEASE_DELAY falls, until the gap | up to 13 more                                        |
+| of the first new release                           |                                                      |
++----------------------------------------------------+------------------------------------------------------+
 | EXP window access                                  | up to 1 more while a comparison read is awaited      |
 +----------------------------------------------------+------------------------------------------------------+
 | core access right after another core access        | up to 3 more while the acknowledge falls             |
 +----------------------------------------------------+------------------------------------------------------+
 | core access while the core is in reset             | 0 or 1, then PSLVERR                                 |
 +----------------------------------------------------+------------------------------------------------------+
-| any access                                         | never more than 12                                   |
+| any access, except one that awaits the gap after V | never more than 12                                   |
+| or after a RELEASE_DELAY change                    |                                                      |
 +----------------------------------------------------+------------------------------------------------------+
+
+A CAL read or commit and a CONTROL or RELEASE_DELAY write are taken in the
+calibration gap, at edges R + 50 to R + 52 after each release R, so in traffic
+the wait ends within 26 core cycles. No gap opens between edge V + 2 and
+crossing 0's gap at V + D + 50. After a RELEASE_DELAY write taken in the gap of
+release R the next gap is that of the last old release, R + 78 to R + 80, and
+the one after it that of the first new release, at R + 106 + n after an
+increase by n cycles and by R + 217 after a decrease (section 8 of the
+Yaounde-CTT block specification). A pclk cycle lasts 11.2 core cycles, so a
+wait of N core cycles adds at most N / 11.2 wait states, rounded up.
 
 An access that ends with PSLVERR changes nothing, and a read that ends with
 PSLVERR returns 0. A core access is acknowledged only after it has taken
