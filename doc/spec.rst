@@ -663,10 +663,11 @@ Y after L whose edge V + 28Y + D lies at least 28 cycles after the release of
 L. After a decrease the first three crossings whose edges V + 28X + D with
 the new delay lie after F are not released, and Y is the fourth. Crossings
 between L and Y are not released and give no slot. A write of the current
-value changes nothing. The gap is also open in the first cycles after V,
-before crossing 0 is released. A write taken there only sets the delay of
-the first release, so crossing 0 is released at V + D with the new D and
-nothing is skipped.
+value changes nothing. The gap is also open at edges V to V + 2. A write
+taken there only sets the delay of the first release, so crossing 0 is
+released at V + D with the new D and nothing is skipped. A write taken later
+waits for crossing 0's gap and is applied as a change in traffic by the rules
+above.
 
 The three crossings give the lanes time to drain. A lane that was reading at
 the old delay holds up to 32 words that belong to crossings which are never
