@@ -346,9 +346,10 @@ shift  1          1        core_clk, pclk, rx_clk0 to rx_clk7    every scan regi
 
 Each clock domain has its own active-low reset. It is asserted
 asynchronously at its port and released through a reset synchronizer in its
-own clock. The domain reset is asserted at the second clock edge after the
-port reset falls, and released at the fourth edge after it rises, or the
-fifth when the first synchronizer stage resolves late. The logic resets
+own clock. Counted as in the interface specification (section 1), the domain
+reset is asserted at the third clock edge after the port reset falls, and
+released at the fifth edge after it rises, or the sixth when the first
+synchronizer stage resolves late. The logic resets
 synchronously, so every reset needs its clock running. The specification's
 minimum lengths are listed below (section 9.3).
 

@@ -494,35 +494,37 @@ never meet each other.
 
 No port accepts a transfer while the logic behind it is in reset. The outcome
 of traffic during each reset and in the first cycle after it is listed below.
-Each domain reset is asserted at the second clock edge after its port reset
-falls and released at the fourth or fifth edge after it rises. The minimum
+Each domain reset is asserted at the third clock edge after its port reset
+falls and released at the fifth or sixth edge after it rises. The minimum
 lengths and effects are given in section 9 of the Yaounde-CTT block
 specification.
 
 +--------------+------------------------------------------------+------------------------------------------------+
 | Reset        | During the reset                               | First cycle after and later                    |
 +==============+================================================+================================================+
-| presetn      | Once the APB side is in reset, from the third  | An access presented before the pclk            |
-|              | pclk edge after presetn falls, pready and      | synchronizer releases waits with pready low    |
-|              | pslverr are 0 and no access is accepted. A     | and is then carried out normally, with up to 4 |
-|              | pending access is dropped, and the master sees | more wait states. A core access also waits     |
-|              | no completion. A core write whose request had  | until the acknowledge of a dropped access has  |
-|              | been raised before that is carried out once,   | fallen.                                        |
-|              | whole, because the held address and data are   |                                                |
-|              | not reset and the core captured them at the    |                                                |
-|              | request.                                       |                                                |
+| presetn      | The APB side is in reset from the third pclk   | An access presented before the pclk            |
+|              | edge after presetn falls and accepts no        | synchronizer releases waits with pready low    |
+|              | access. An access whose acknowledge has just   | and is then carried out normally, with up to 4 |
+|              | arrived can still complete at that edge, and   | more wait states. A core access also waits     |
+|              | from the fourth edge pready and pslverr are 0. | until the acknowledge of a dropped access has  |
+|              | A pending access is dropped, and the master    | fallen.                                        |
+|              | sees no completion. A core write whose request |                                                |
+|              | had been raised before the reset is carried    |                                                |
+|              | out once, whole, because the held address and  |                                                |
+|              | data are not reset and the core captured them  |                                                |
+|              | at the request.                                |                                                |
 +--------------+------------------------------------------------+------------------------------------------------+
 | core_rst_n   | A core access answers PSLVERR, and a pending   | A core access whose setup phase begins 5 pclk  |
 |              | one ends with PSLVERR once the APB side sees   | cycles or more after core_rst_n rises is       |
 |              | the reset. Register writes already carried out | carried out normally. An earlier one is either |
 |              | are lost to the reset values, while a window   | answered PSLVERR or carried out, with no other |
 |              | commit already carried out stays in the SRAM.  | effect. Vertex words sampled before the core   |
-|              | Vertex and lane ports accept nothing, and the  | reset synchronizer releases, four or five core |
+|              | Vertex and lane ports accept nothing, and the  | reset synchronizer releases, five or six core  |
 |              | candidate ports are 0.                         | edges after the rise, are ignored, and no      |
 |              |                                                | release happens before the next vtx_bc0.       |
 +--------------+------------------------------------------------+------------------------------------------------+
 | rx_rst_n0 to | Lane k ignores its link words and is OUT.      | Link words sampled before the lane's rx reset  |
-| rx_rst_n7    | Other ports and lanes are unaffected.          | synchronizer releases, four or five rx edges   |
+| rx_rst_n7    | Other ports and lanes are unaffected.          | synchronizer releases, five or six rx edges    |
 |              |                                                | after the rise, are ignored. The lane locks on |
 |              |                                                | the third sync pattern, rejoins at a crossing  |
 |              |                                                | boundary and reports flagged fits until its    |

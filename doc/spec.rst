@@ -700,11 +700,13 @@ writer lapped that frame (DR-18 in the design review).
 Each clock domain has its own reset, asserted asynchronously at its port and
 synchronized by ``ctt_reset_sync``. The synchronizer is two flops with
 asynchronous assertion and synchronous release, followed by two plain flops
-without reset. Its output is the domain reset. When the port reset is asserted
-the first two flops are cleared at once and the plain flops follow, so the
-domain reset is asserted at the second clock edge after the port reset. On
+without reset. Its output is the domain reset. Reset edges are counted as in
+section 1 of the Yaounde-CTT interface specification, at the edge at which a
+register of the domain samples the value. When the port reset is asserted the
+first two flops are cleared at once and the plain flops follow, so the domain
+reset is asserted at the third clock edge after the port reset falls. On
 release a one passes through all four flops, so the domain reset is released
-at the fourth edge after the port reset rises, or the fifth when the first flop
+at the fifth edge after the port reset rises, or the sixth when the first flop
 resolves late. The domain reset therefore lasts about two cycles longer than
 the port reset. Every other register takes it as a synchronous reset,
 because the PDK's scan flops have no asynchronous reset. The plain flops make
@@ -747,7 +749,7 @@ Each reset must be held for the length below, with its clock running.
 +--------------+--------------------+----------------------------------------------------------------------------+
 | Reset        | Minimum            | Reason                                                                     |
 +==============+====================+============================================================================+
-| core_rst_n   | 40 core_clk cycles | The core reset is asserted from the second edge after the fall to the      |
+| core_rst_n   | 40 core_clk cycles | The core reset is asserted from the third edge after the fall to the       |
 |              |                    | fourth after the rise, 42 cycles or more. The APB side must see it through |
 |              |                    | its own two-flop synchronizer, which takes up to three pclk periods (33.7  |
 |              |                    | core cycles), to end a pending access. The lanes' rx-side synchronizers    |
@@ -759,8 +761,8 @@ Each reset must be held for the length below, with its clock running.
 |              |                    | again, which it does only after frame lock, three frames later. 16 cycles  |
 |              |                    | are one crossing.                                                          |
 +--------------+--------------------+----------------------------------------------------------------------------+
-| presetn      | 8 pclk cycles      | The APB side is in reset from the second pclk edge after the fall to the   |
-|              |                    | fourth after the rise, and its request is low from the third edge. The     |
+| presetn      | 8 pclk cycles      | The APB side is in reset from the third pclk edge after the fall to the    |
+|              |                    | fourth after the rise, and its request is low from the fourth edge. The    |
 |              |                    | core side must see the request fall and drop its acknowledge, and the      |
 |              |                    | acknowledge must pass the two-flop synchronizer back by about the sixth    |
 |              |                    | edge, so that both sides of the handshake are idle at release.             |
