@@ -78,9 +78,9 @@ The findings of the first review and their fixes are listed below.
 |       | padded by hold repair.               |          |                                    |                                      |         |
 +-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
 | DR-8  | A 30-cycle cluster read window       | medium   | Cluster reads in a fixed 24-cycle  | top ``test=workload`` with eight     | passes  |
-|       | overlapped the next crossing's reads |          | slot, now R+81 to R+104, which     | seeds in every crossing back to      |         |
+|       | overlapped the next crossing's reads |          | slot, now R+85 to R+108, which     | seeds in every crossing back to      |         |
 |       | on the one read port of each map     |          | ends before the next crossing's    | back. top ``test=seeds``.            |         |
-|       | SRAM.                                |          | slot at R+109 and before crossing  |                                      |         |
+|       | SRAM.                                |          | slot at R+113 and before crossing  |                                      |         |
 |       |                                      |          | X+2 writes the same bank at R+111. |                                      |         |
 +-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
 | DR-9  | Lane scan ports on the outer edge,   | medium   | Lane scan ports on the inner edge, | ``scripts/check_floorplan.tcl`` for  | passes  |
@@ -172,7 +172,7 @@ plan's function and was held against the findings above.
 | only                          | nothing to a cluster without a separate validity bit.                 |
 +-------------------------------+-----------------------------------------------------------------------+
 | Schedule four cycles later    | The lane's fit takes 25 cycles from its calibration port, so map      |
-| from the map writes on        | writes start at R+55 and the cluster slot is R+81 to R+104. The slot  |
+| from the map writes on        | writes start at R+55 and the cluster slot is R+85 to R+108. The slot  |
 |                               | still ends before the next slot and before X+2 writes the bank.       |
 +-------------------------------+-----------------------------------------------------------------------+
 | SAMPLES set to 5              | The first synthesis gave 30,562 lane cells at 5, nearest the planned  |

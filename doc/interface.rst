@@ -458,7 +458,7 @@ never meet each other.
 +----------------------+----------------------------------+------------------------------------------------------+
 | u_map0 to u_map3     | APB                              | No APB access exists.                                |
 +----------------------+----------------------------------+------------------------------------------------------+
-| u_map0 to u_map3     | writes of crossing X + 1 against | Different banks. Reads of crossing X end at R+104,   |
+| u_map0 to u_map3     | writes of crossing X + 1 against | Different banks. Reads of crossing X end at R+108,   |
 |                      | cluster reads of crossing X      | before crossing X + 2 writes the same bank from      |
 |                      |                                  | R+111.                                               |
 +----------------------+----------------------------------+------------------------------------------------------+

@@ -376,8 +376,8 @@ fit ports sampled by the top          R+54+i              R+54 to R+78    port
 map SRAM write, step i                R+55+i              R+55 to R+79
 calibration SRAM idle gap                                 R+51 to R+53
 every seed confirmed                  R+80
-cluster reads, slot k                 R+81+3k to R+83+3k  R+81 to R+104
-expected-time read, seed k            R+84+3k             R+84 to R+105
+cluster reads, slot k                 R+85+3k to R+87+3k  R+85 to R+108
+expected-time read, seed k            R+108+3k            R+108 to R+129
 candidate output register, slot k     R+131+k             R+131 to R+138
 candidate slot k sampled              R+132+k             R+132 to R+139  port
 ====================================  ==================  ==============  ====
@@ -393,8 +393,8 @@ shadow-row commit and a change of the release delay take effect only in that
 gap, so no crossing is fitted with two settings. When the counter is not
 aligned every cycle counts as idle.
 
-The cluster slot of crossing X ends at R+104, before the slot of crossing
-X + 1 begins at R+109 and before crossing X + 2 writes the same map bank from
+The cluster slot of crossing X ends at R+108, before the slot of crossing
+X + 1 begins at R+113 and before crossing X + 2 writes the same map bank from
 R+111. The map SRAMs take 25 writes and 24 reads a crossing, the calibration
 SRAMs 25 reads, and the expected-time SRAM at most 8 reads.
 
