@@ -787,14 +787,24 @@ hold check. The crossings and their bounds are listed below.
 | lock status, rx reset, core reset  | between rx_clk and     | 0.600      | two-flop synchronizers               |
 |                                    | core_clk               |            |                                      |
 +------------------------------------+------------------------+------------+--------------------------------------+
-| APB request and held address,      | pclk to core_clk       | 0.800      | held from before the request rises,  |
-| data, write flag                   |                        |            | captured after two core cycles       |
+| APB request                        | pclk to core_clk       | 0.600      | a level held until the acknowledge   |
+|                                    |                        |            | returns, two-flop synchronizer       |
 +------------------------------------+------------------------+------------+--------------------------------------+
-| acknowledge and held reply         | core_clk to pclk       | 5.000      | held from before the acknowledge     |
-|                                    |                        |            | rises, captured after two pclk       |
-|                                    |                        |            | cycles                               |
+| held address, write data and write | pclk to core_clk       | 0.891      | loaded with the request and held,    |
+| flag                               |                        |            | copied two core cycles after it at   |
+|                                    |                        |            | the earliest, so one core period     |
 +------------------------------------+------------------------+------------+--------------------------------------+
-| core reset to the APB side         | core_clk to pclk       | 5.000      | two-flop synchronizer                |
+| acknowledge                        | core_clk to pclk       | 0.600      | a level held until the request       |
+|                                    |                        |            | falls, two-flop synchronizer         |
++------------------------------------+------------------------+------------+--------------------------------------+
+| core reset status to the APB side  | core_clk to pclk       | 0.600      | a level held for the core reset's    |
+|                                    |                        |            | minimum length, two-flop             |
+|                                    |                        |            | synchronizer                         |
++------------------------------------+------------------------+------------+--------------------------------------+
+| held reply data and error          | core_clk to pclk       | 0.891      | loaded before the acknowledge rises  |
+|                                    |                        |            | and held until the request falls,    |
+|                                    |                        |            | read two pclk cycles after it, so    |
+|                                    |                        |            | one core period                      |
 +------------------------------------+------------------------+------------+--------------------------------------+
 
 11 Floorplan
