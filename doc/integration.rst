@@ -489,8 +489,9 @@ above the range   may take a fill error in every crossing, always   ERRORS.fill_
 below the range   frame at the head too late, lane stays OUT        STATUS.aligned clear
 ================  ================================================  ======================
 
-A link that drifts against core_clk raises fill errors too, and a bad CRC,
-a wrong crossing number or a wrong tower raises frame_error.
+A link that drifts against core_clk raises fill errors too. A bad CRC or a
+wrong tower raises frame_error. A wrong crossing number or a missing sync
+pattern leaves the lane OUT for that crossing without an error bit.
 
 6 Scan
 ======
