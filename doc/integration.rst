@@ -486,7 +486,8 @@ inside the range  aligned at every release, same output at one      STATUS.align
 above the range   may take a fill error in every crossing, always   ERRORS.fill_error set
                   does where a capture could come less than one
                   cycle before the writer replaces the word
-below the range   frame at the head too late, lane stays OUT        STATUS.aligned clear
+below the range   may find its frame at the head too late and       STATUS.aligned clear
+                  stay OUT
 ================  ================================================  ======================
 
 A link that drifts against core_clk raises fill errors too. A bad CRC or a

@@ -187,9 +187,9 @@ which section 4.4 of the Yaounde-CTT block specification derives. Inside that
 range lanes offset by 0 to 24 words at any phases give the same output at one
 latency. Above it a lane may raise a fill error in every crossing, and always
 does where a word could be captured less than one cycle before the writer
-replaces it. Below it a lane finds its frame at the head too late at every
-release and stays out. Release 1.0 allowed one more value at the top, which
-release 1.1 gives up for the replaced-word check.
+replaces it. Below it a lane may find its frame at the head too late and
+stay out. Release 1.0 allowed one more value at the top, which release 1.1
+gives up for the replaced-word check.
 
 4.2 Vertex ports
 ----------------
