@@ -168,8 +168,9 @@ plan's function and was held against the findings above.
 | crosses, one Gray bus a lane  | The block has eight Gray buses, not sixteen, and the Gray targets     |
 |                               | apply to those eight.                                                 |
 +-------------------------------+-----------------------------------------------------------------------+
-| Map word of energy and time   | A flagged crystal is written with energy 0 and time 0, so it adds     |
-| only                          | nothing to a cluster without a separate validity bit.                 |
+| Map word of energy and time   | A crystal with the lane or small-amplitude flag is written with       |
+| only                          | energy 0 and time 0, so it adds nothing to a cluster without a        |
+|                               | separate validity bit.                                                |
 +-------------------------------+-----------------------------------------------------------------------+
 | Schedule four cycles later    | The lane's fit takes 25 cycles from its calibration port, so map      |
 | from the map writes on        | writes start at R+55 and the cluster slot is R+85 to R+108. The slot  |

@@ -201,6 +201,7 @@ crossing X is the last ``vtx_z`` sampled with ``vtx_valid`` = 1 at edges V + 28X
 to V + 28X + 27. Its bits [9:6] give the vertex bin. A crossing without one
 uses bin 0 and sets ERRORS.vertex_missing. A ``vtx_bc0`` with ``vtx_valid`` at an
 edge other than V + 28 * 3564 * k sets ERRORS.bc0_mismatch and moves nothing.
+Its ``vtx_z`` counts as a vertex word.
 
 4.3 Candidate ports
 -------------------
@@ -415,16 +416,17 @@ The addresses are listed below.
 | CAL, w = W to 7                  | as above                           | reads 0, writes ignored              |
 +----------------------------------+------------------------------------+--------------------------------------+
 
-Addresses with g above 199 or c above 24 answer PSLVERR. Neither SRAM has a
-write mask, so writes go through a row staging register, one for the CAL
-window shared by every lane and one for the EXP window. A write of a word
-below the last one (CAL w < W - 1, EXP w < 3) goes to the staging register. A
-write of the last word (CAL w = W - 1, EXP w = 3) commits the staged words and
-this word as one row to the addressed row, with CAL bits [255:32W] written as
-0, which are bits [255:192] at SAMPLES = 5. The staging register keeps the last
-value written to each word position, whatever row that write addressed, and
-cannot be read. A read returns the word from the SRAM row, the shadow half for
-CAL.
+Addresses with g above 199 or c above 24 answer PSLVERR. They are unmapped.
+Neither SRAM has a write mask, so writes go through a row staging register,
+one for the CAL window shared by every lane and one for the EXP window. A
+write of a word below the last one (CAL w < W - 1, EXP w < 3) goes to the
+staging register. A write of the last word (CAL w = W - 1, EXP w = 3) commits
+the staged words and this word as one row to the addressed row, with CAL bits
+[255:32W] written as 0, which are bits [255:192] at SAMPLES = 5. The staging
+register keeps the last value written to each word position, whatever row
+that write addressed, and cannot be read. At a core reset the CAL staging
+register is cleared and the EXP staging register kept. A read returns the
+word from the SRAM row, the shadow half for CAL.
 
 6 Requests on one resource
 ==========================

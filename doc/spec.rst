@@ -239,7 +239,8 @@ error that concerns no released crossing.
 
 The counter then runs free. A later ``vtx_bc0`` sampled with ``vtx_valid`` at
 an edge other than V + 28 * 3564 * k sets ERRORS.bc0_mismatch and changes
-nothing else. ``vtx_bc0`` without ``vtx_valid`` is ignored.
+nothing else. Its ``vtx_z`` counts as a vertex word. ``vtx_bc0`` without
+``vtx_valid`` is ignored.
 
 The vertex word of crossing X is the last ``vtx_z`` sampled with ``vtx_valid``
 = 1 at edges V + 28X to V + 28X + 27, so the word sampled at V belongs to
@@ -556,9 +557,10 @@ global index is ``g = 20 * row + column``, 0 to 199.
 The eight results of step i are written at one edge into the four map SRAMs.
 Tower t goes to ``u_map[(t mod 4 + i) mod 4]`` at address ``{X mod 2, i}``, with
 north tower t in bits [31:0] and south tower t + 4 in bits [63:32] of the same
-word. The crystal word is ``{time[15:0], energy[15:0]}``, and a flagged crystal
-is written as energy 0 and time 0, so it adds nothing to a cluster. North row
-4 and south row 0 are written at the same step, so neighbours across the
+word. The crystal word is ``{time[15:0], energy[15:0]}``. A crystal with the
+lane or small-amplitude flag is written as energy 0 and time 0, so it adds
+nothing to a cluster. Saturated values are written as they are. North row 4
+and south row 0 are written at the same step, so neighbours across the
 boundary share a word. Enumerating all 200 seed positions in Python gives at
 most three reads on any one map SRAM for a 3 x 3.
 
@@ -729,7 +731,8 @@ The effect of each reset, asserted alone, is listed below.
 |              | next vtx_bc0, every lane OUT with read pointer 0 and history valid bits clear. Each lane's   |
 |              | write side holds its write pointer at 0 and writes nothing while it sees the core reset,     |
 |              | keeps its lock, and writes again from the next frame start. The APB side ends a pending core |
-|              | access with PSLVERR. SRAM contents are kept.                                                 |
+|              | access with PSLVERR. SRAM contents are kept. The CAL staging register is cleared and the EXP |
+|              | staging register kept.                                                                       |
 +--------------+----------------------------------------------------------------------------------------------+
 | rx_rst_n0 to | Lane k only. Its receiver returns to HUNT with write pointer 0, and its core side sets read  |
 | rx_rst_n7    | pointer 0 and goes OUT. It rejoins at a crossing boundary after lock if D suits its new T_k  |
