@@ -110,8 +110,8 @@ def link_stream(frames, tower, first_crossing):
 
     A link reset before slot k replaces slot k-1: one idle word, 16 words
     of reset (the minimum length) and four words after the rise, so that
-    word 0 of frame k is sampled in the first rx cycle after the
-    receiver's reset synchronizer releases.  Later frames are RESET_SHIFT
+    word 0 of frame k is sampled at the edge at which the receiver's reset
+    releases.  Later frames are RESET_SHIFT
     words late.  Returns the entries and the entry index of word 0 of every
     slot.
     """
@@ -120,9 +120,9 @@ def link_stream(frames, tower, first_crossing):
     for i, frame in enumerate(frames):
         starts.append(len(entries))
         if i + 1 < len(frames) and frames[i + 1].reset_before:
-            # Decoy word 0 of frame k, valid from the second edge of the
-            # reset and at the edge where the synchronizer releases. The
-            # receiver must ignore all of them, or it locks a frame late.
+            # Decoy word 0 of frame k, valid from the second edge after the
+            # reset falls and at the last edge of the reset. The receiver
+            # must ignore all of them, or it locks a frame late.
             decoy = frame_words(frames[i + 1], first_crossing + i + 1, tower)[0]
             entries.append((0, 0, 0))
             entries.append((1, 0, 0))

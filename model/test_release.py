@@ -71,7 +71,7 @@ def test_two_writes_keep_the_skip():
 
 
 def test_write_before_the_first_release():
-    # The gap is open in the first cycles after V
-    events = release_schedule(V, 74, [(V + 4, 40)], V + 40 + CYCLES * 6)
+    # The gap is also open at edges V to V + 2
+    events = release_schedule(V, 74, [(V + 2, 40)], V + 40 + CYCLES * 6)
     assert released(events)[0] == (V + 40, 0)
     assert all(event.released for event in events)
