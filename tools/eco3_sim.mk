@@ -5,6 +5,7 @@
 # models, ECO3_SRC and ECO3_SRC12 it uses.
 ECO3_SIM_DIR   := $(ECO3_DIR)/sim
 ECO3_TOP_BENCH := $(ECO3_SRC)/tb/ctt_top_tb.sv
+ECO3_TAKE_CHECK := $(ECO3_SRC)/tb/flush_take_check.sv
 
 ECO3_LANE_NETLIST ?= $(ECO3_DIR)/ctt_lane/final/ctt_lane.v
 ECO3_TOP_NETLIST  ?= $(ECO3_DIR)/ctt_top/final/ctt_top.v
@@ -18,7 +19,7 @@ ECO3_RTL12_FILES = $(call eco3_files,$(ECO3_SRC12))
 ECO3_GATE_FILES  = $(PROJECT_DIR)/rtl/ctt_pkg.sv $(CELL_MODELS_R) $(CELL_MODELS_L) $(CELL_SEQ_KIT) \
                    $(CELL_SEQ_L) $(CELL_EMPTY) $(ECO3_LANE_NETLIST) $(ECO3_TOP_NETLIST)
 
-.PHONY: eco3-flush eco3-flush-release12 eco3-flush-final
+.PHONY: eco3-flush eco3-flush-release12 eco3-flush-final eco3-flush-take-bad
 
 # ============================================================================
 # Run macros
@@ -26,7 +27,16 @@ ECO3_GATE_FILES  = $(PROJECT_DIR)/rtl/ctt_pkg.sv $(CELL_MODELS_R) $(CELL_MODELS_
 # $(1) folder, $(2) design files
 define eco3_top_files
 	rm -rf $(1) && mkdir -p $(1)
-	printf '%s\n' $(2) $(SRAM_MODELS) $(ECO3_TOP_BENCH) > $(1)/files.f
+	printf '%s\n' $(2) $(SRAM_MODELS) $(ECO3_TOP_BENCH) $(ECO3_TAKE_CHECK) > $(1)/files.f
+endef
+
+# Every run's bound check must have measured each take at its planned edge
+# $(1) folder, $(2) run names
+define eco3_takes_pass
+	for run in $(2); do \
+	    grep -h "^FLUSH TAKE [0-9]" $(1)/$$run.log | sed "s/^/$$run: /"; \
+	    grep -q "^FLUSH TAKE PASS" $(1)/$$run.log || { echo "$$run: takes not measured at their planned edges"; exit 1; }; \
+	done
 endef
 
 define eco3_netlists_present
@@ -67,7 +77,7 @@ ECO3_FLUSH_DIR := $(ECO3_SIM_DIR)/flush
 eco3-flush: eco3-src
 	$(call eco3_top_files,$(ECO3_FLUSH_DIR)/rtl,$(ECO3_RTL_FILES) $(CELL_SEQ_KIT))
 	$(call top_bench_runs,$(ECO3_FLUSH_DIR)/rtl,,$(call eco3_flush_runs,$(ECO3_FLUSH_POINTS)))
-	grep -h "^TAKE" $(addprefix $(ECO3_FLUSH_DIR)/rtl/,$(addsuffix .log,$(call eco_point_names,$(ECO3_FLUSH_POINTS))))
+	$(call eco3_takes_pass,$(ECO3_FLUSH_DIR)/rtl,$(call eco_point_names,$(ECO3_FLUSH_POINTS)))
 	$(call eco_all_pass,$(ECO3_FLUSH_DIR)/rtl,$(call eco_point_names,$(ECO3_FLUSH_POINTS)))
 
 # ECO 3's bench on release 1.2's RTL, kept going after the first failure
@@ -75,7 +85,7 @@ eco3-flush-release12: eco3-src12 eco3-src
 	$(call eco3_top_files,$(ECO3_FLUSH_DIR)/release12,$(ECO3_RTL12_FILES) $(CELL_SEQ_KIT))
 	grep -c "build/eco3/src12/rtl/lane_history.sv" $(ECO3_FLUSH_DIR)/release12/files.f
 	$(call top_bench_runs,$(ECO3_FLUSH_DIR)/release12,,$(call eco3_flush_runs,$(ECO3_FLUSH_POINTS),+keep_going))
-	grep -h "^TAKE" $(addprefix $(ECO3_FLUSH_DIR)/release12/,$(addsuffix .log,$(call eco_point_names,$(ECO3_FLUSH_POINTS))))
+	$(call eco3_takes_pass,$(ECO3_FLUSH_DIR)/release12,$(call eco_point_names,$(ECO3_FLUSH_POINTS)))
 	$(call eco_all_fail,$(ECO3_FLUSH_DIR)/release12,$(ECO3_FLUSH_LATE),$(ECO3_FLUSH_UNFLAGGED))
 	for log in $(ECO3_FLUSH_LATE); do \
 	    grep -qE "$(ECO3_FLUSH_REJOIN)" $(ECO3_FLUSH_DIR)/release12/$$log.log \
@@ -84,11 +94,20 @@ eco3-flush-release12: eco3-src12 eco3-src
 	$(call eco_all_pass,$(ECO3_FLUSH_DIR)/release12,$(ECO3_FLUSH_EARLY))
 	@echo "release 1.2 fitted L and Y unflagged after every take at R + 52, and passed the takes at R + 50 and R + 51"
 
+# The bound check told to expect R + 51 for a take at R + 52 must fail
+eco3-flush-take-bad: eco3-src
+	$(call eco3_top_files,$(ECO3_FLUSH_DIR)/take_bad,$(ECO3_RTL_FILES) $(CELL_SEQ_KIT))
+	$(call top_bench_runs,$(ECO3_FLUSH_DIR)/take_bad,, \
+	    $(call eco3_flush_runs,$(filter drop2_take52:%,$(ECO3_FLUSH_POINTS)),+take_check=51))
+	grep -q "^FLUSH TAKE 1 at edge R + 52, planned R + 51" $(ECO3_FLUSH_DIR)/take_bad/drop2_take52.log
+	grep -q "^FLUSH TAKE FAIL" $(ECO3_FLUSH_DIR)/take_bad/drop2_take52.log
+	@echo "the take check failed a take at R + 52 that it was told to expect at R + 51, as it must"
+
 eco3-flush-final: eco3-src $(CELL_MODELS_L) $(CELL_SEQ_L)
 	$(eco3_netlists_present)
 	$(call eco3_top_files,$(ECO3_FLUSH_DIR)/final,$(ECO3_GATE_FILES))
 	$(call top_bench_runs,$(ECO3_FLUSH_DIR)/final,-nospecify,$(call eco3_flush_runs,$(ECO3_FLUSH_POINTS)))
-	grep -h "^TAKE" $(addprefix $(ECO3_FLUSH_DIR)/final/,$(addsuffix .log,$(call eco_point_names,$(ECO3_FLUSH_POINTS))))
+	$(call eco3_takes_pass,$(ECO3_FLUSH_DIR)/final,$(call eco_point_names,$(ECO3_FLUSH_POINTS)))
 	$(call eco_all_pass,$(ECO3_FLUSH_DIR)/final,$(call eco_point_names,$(ECO3_FLUSH_POINTS)))
 
 # ============================================================================
