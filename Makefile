@@ -26,7 +26,8 @@ include tools/eco3_fix.mk
 CHECK_DIR := build/checks
 comma     := ,
 
-.PHONY: help test model model-test model-test-eco2 lane-unchanged-eco2 lane-unchanged-eco2-bad bench-eco2 coverage-eco2 mutants-eco2 ci-function-eco2 cases bench coverage mutants bench-eco1 coverage-eco1 mutants-eco1 \
+.PHONY: help test model model-test model-test-eco2 lane-unchanged-eco2 lane-unchanged-eco2-bad bench-eco2 coverage-eco2 mutants-eco2 ci-function-eco2 \
+        bench-eco3 coverage-eco3 mutants-eco3 ci-function-eco3 cases bench coverage mutants bench-eco1 coverage-eco1 mutants-eco1 \
         ci-function ci-function-eco1 ci-layout ci-mutants ci-flow ci-early ci-floorplan ci-sim scan-hunt \
         feeds handoff handoff-figures signoff signoff-lane signoff-top picture
 
@@ -123,6 +124,17 @@ coverage-eco2: eco2-src
 mutants-eco2: eco2-src
 	$(call signoff_only,ctt_top_eco2,mutants,ctt_top_eco2-mutants)
 
+# ECO 3 changes the lane alone: the lane's checks on its copy of the
+# sources, and the top's bench with the fixed lane
+bench-eco3: eco3-src
+	$(call signoff_only,ctt_lane_eco3,lock$(comma)design$(comma)bench,ctt_lane_eco3-bench)
+	$(call signoff_only,ctt_top_eco3,lock$(comma)design$(comma)bench,ctt_top_eco3-bench)
+
+coverage-eco3: eco3-src
+	$(call signoff_only,ctt_lane_eco3,coverage,ctt_lane_eco3-coverage)
+
+mutants-eco3: eco3-src
+	$(call signoff_only,ctt_lane_eco3,mutants,ctt_lane_eco3-mutants)
 
 # ============================================================================
 # Hand-off and sign-off
@@ -450,7 +462,7 @@ ECO3_STEP_VARS := LANE_NETLIST=$(ECO3_BUILD)/ctt_lane/final/ctt_lane.v \
 ECO3_SIGNOFF_STEPS := views-top eco-views-top eco2-spares eco2-fix-top eco3-views-lane eco3-views-top \
                       feeds-eco3 signoff-lane-eco3 signoff-top-eco3 eco3-patch-lane-bad \
                       scan-lane scan-top eco3-xcheck-top timing-lane timing-top hold-cells-lane hold-cells-top \
-                      eco3-flush eco3-flush-release12 eco3-flush-final eco3-dr18 eco3-dr18-final \
+                      eco3-flush eco3-flush-release12 eco3-flush-take-bad eco3-flush-final eco3-dr18 eco3-dr18-final \
                       eco3-deskew-campaign eco3-deskew-campaign-final eco3-cal-latency eco3-replaced-top \
                       eco3-bc0-missed eco3-replaced-final handoff-figures-eco3
 
@@ -506,18 +518,19 @@ picture-eco2: eco2-fix-top
 # ============================================================================
 # The README's test command. Every step fails on its own error: a check that
 # can't run is a failure.
-# CI's checks run as four sequences side by side, each in its own order and
-# on its own share of the 15 cores: release 1.0's function checks (model
-# tests, the sign-off command's lock, design, bench, coverage and mutants),
-# ECO 1's and ECO 2's (the same checks of their configurations, and ECO 2's
-# simulator runs) on CI_FUNCTION_JOBS cores each, and the layout and
-# simulation checks on THREADS. No sequence reads what another writes. Each
+# CI's checks run as five sequences side by side, each in its own order:
+# release 1.0's function checks (model tests, the sign-off command's lock,
+# design, bench, coverage and mutants), ECO 1's, ECO 2's and ECO 3's (the
+# same checks of their configurations, and the simulator runs of ECO 2 and
+# ECO 3) on CI_FUNCTION_JOBS cores each, and the layout and simulation
+# checks on THREADS, which together ask for more than the 15 cores. No sequence reads what another writes. Each
 # sequence's output is printed whole when it ends, and make warns that -j1 is
 # forced in each.
 CI_FUNCTION_JOBS ?= 4
 
 test:
-	$(MAKE) --no-print-directory -j4 --output-sync=recurse ci-function ci-function-eco1 ci-function-eco2 ci-layout
+	$(MAKE) --no-print-directory -j5 --output-sync=recurse ci-function ci-function-eco1 ci-function-eco2 \
+	    ci-function-eco3 ci-layout
 	@echo "CI: all checks passed"
 
 ci-function:
@@ -530,6 +543,12 @@ ci-function-eco1:
 ci-function-eco2:
 	$(MAKE) --no-print-directory -j1 model-test-eco2 lane-unchanged-eco2 lane-unchanged-eco2-bad \
 	    bench-eco2 coverage-eco2 mutants-eco2 eco2-sim SIGNOFF_JOBS=$(CI_FUNCTION_JOBS)
+
+# ECO 3's function checks are the lane's, the top's bench and the
+# delay_flush runs on ECO 3's RTL and on release 1.2's, where they must fail
+ci-function-eco3:
+	$(MAKE) --no-print-directory -j1 bench-eco3 coverage-eco3 mutants-eco3 eco3-flush eco3-flush-release12 eco3-flush-take-bad \
+	    SIGNOFF_JOBS=$(CI_FUNCTION_JOBS)
 
 ci-layout:
 	$(MAKE) --no-print-directory -j1 ci-flow ci-early ci-floorplan ci-sim SIGNOFF_JOBS=$(THREADS)

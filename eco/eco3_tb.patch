@@ -8,9 +8,9 @@
 +    // gap edge R + 50, 51 or 52 (+take). The placement counts 4 edges from
 +    // the first sample of the request to the take, the end of the span
 +    // above, which is what the RTL takes when the gap is already open. The
-+    // take itself is measured at the lane ports. Every later write is sent
-+    // as soon as the one before it completes, so it waits through that
-+    // write's restart.
++    // take itself is measured at the lane ports by tb/flush_take_check.sv.
++    // Every later write is sent as soon as the one before it completes, so
++    // it waits through that write's restart.
 +    localparam int TAKE_EDGE_FIRST = 50;
 +    localparam int TAKE_EDGE_LAST  = 52;
 +    localparam int REQUEST_TO_TAKE = 4;
@@ -53,7 +53,7 @@
                             words_text(expected_count, expected_words), words_text(count, words)));
          end
      endtask
-@@ -1738,6 +1768,100 @@
+@@ -1738,6 +1768,71 @@
          return (rejoin[0] == rejoin[1]) ? rejoin[0] : -1;
      endfunction
  
@@ -98,51 +98,22 @@
 +        return -1;
 +    endfunction
 +
-+    // Flushes seen at the lane ports, by the edge F at which the lanes
-+    // sample them. The port belongs to the lane in the RTL and the netlists.
-+    logic [LANES-1:0] lane_flush;
-+    longint           flush_seen [$];
-+
-+    assign lane_flush = {dut.u_lane7.aln_flush, dut.u_lane6.aln_flush, dut.u_lane5.aln_flush,
-+                         dut.u_lane4.aln_flush, dut.u_lane3.aln_flush, dut.u_lane2.aln_flush,
-+                         dut.u_lane1.aln_flush, dut.u_lane0.aln_flush};
-+
-+    always @(negedge core_clk) begin
-+        if (running && flush_test && !change_done) begin
-+            if (lane_flush === '1) begin
-+                flush_seen.push_back(core_edges);
-+            end
-+            else if (lane_flush !== '0) begin
-+                fail($sformatf("aln_flush is %b across the lanes", lane_flush));
-+            end
-+        end
-+    end
-+
 +    function automatic string edge_text(longint offset);
 +        return (offset < 0) ? $sformatf("R - %0d", -offset) : $sformatf("R + %0d", offset);
 +    endfunction
 +
-+    // The take of a write from its flush at the lane ports
++    // The planned take of a write. The edge that takes it is measured at the
++    // lane ports by tb/flush_take_check.sv, which the flush runs bind into
++    // the top and which prints its own verdict.
 +    task automatic check_take(input int step, input longint first_sample, input longint gap_crossing,
 +                              input longint planned, input longint last, input longint first);
 +        longint gap_release;
-+        longint taken;
 +
 +        gap_release = slot_edge_of(gap_crossing) - OUTPUT_LAG;
-+        checks++;
-+        if (flush_seen.size() != 1) begin
-+            fail($sformatf("write %0d: %0d flushes at the lane ports, 1 expected", step, flush_seen.size()));
-+            return;
-+        end
-+        taken = flush_seen.pop_front() - TAKE_TO_FLUSH;
-+        $display("TAKE %0d to %0d: write %0d sampled at edge %s and taken at edge %s of crossing %0d, planned %s, F at %s, last old release %0d, first new release %0d",
++        $display("TAKE %0d to %0d: write %0d sampled at edge %s and planned at edge %s of crossing %0d, F at %s, last old release %0d, first new release %0d",
 +                 change_value[step - 1], change_value[step], step, edge_text(first_sample - gap_release),
-+                 edge_text(taken - gap_release), gap_crossing, edge_text(planned - gap_release),
-+                 edge_text(taken + TAKE_TO_FLUSH - gap_release), last, first);
-+        if (taken != planned) begin
-+            fail($sformatf("write %0d taken at edge %s of crossing %0d, planned %s", step,
-+                           edge_text(taken - gap_release), gap_crossing, edge_text(planned - gap_release)));
-+        end
++                 edge_text(planned - gap_release), gap_crossing, edge_text(planned + TAKE_TO_FLUSH - gap_release),
++                 last, first);
 +        if (step == 1 && planned - gap_release != take_offset) begin
 +            fail($sformatf("write 1 planned at edge %s, +take=%0d", edge_text(planned - gap_release), take_offset));
 +        end
@@ -154,7 +125,7 @@
      // APB access whose setup phase ends at pclk rising edge index
      task automatic placed_access(input apb_op_t op, input longint index, output longint first_sample,
                                   output longint done);
-@@ -1764,6 +1888,8 @@
+@@ -1764,6 +1859,8 @@
          longint  first;
          longint  status_sample;
          longint  end_edge;
@@ -163,7 +134,7 @@
          apb_op_t op;
  
          // Model slots
-@@ -1808,18 +1934,38 @@
+@@ -1808,18 +1905,38 @@
              if (step == 1) begin
                  index = pclk_for_core(release_edge(crossing, old_delay) + write_offset);
              end
@@ -204,7 +175,7 @@
                  if (first < 0) begin
                      fail($sformatf("%0d to %0d: the first new release depends on the flush edge inside the gap",
                                     old_delay, new_delay));
-@@ -1846,6 +1992,12 @@
+@@ -1846,6 +1963,12 @@
                  fail($sformatf("write of %0d acknowledged at edge %0d, before its gap at %0d", new_delay,
                                 done - crossing_zero, release_edge(last - 1, old_delay) + GAP_FIRST - crossing_zero));
              end
@@ -217,7 +188,7 @@
  
              // STATUS in crossing Y, or at once after a write of the same value
              if (new_delay != old_delay) begin
-@@ -1862,8 +2014,8 @@
+@@ -1862,8 +1985,8 @@
              placed_access(op, index, status_sample, done);
              status_sample += TAKE_FIRST;
              if (new_delay != old_delay) begin
@@ -228,7 +199,7 @@
                           last, first, (status_sample - release_edge(0, new_delay)) % 28,
                           (status_sample - release_edge(0, new_delay)) / 28);
                  checks++;
-@@ -1879,8 +2031,16 @@
+@@ -1879,8 +2002,16 @@
  
              // No fill error so far. The flush of a change leaves frame errors,
              // which are cleared, and a write of the same value leaves none.
@@ -247,7 +218,7 @@
              apb_queue.push_back(make_op(1'b1, REG_ERRORS, 32'hFFFF00, 32'hFFFFFFFF, EXPECT_OK,
                                          "ERRORS clear"));
              apb_idle_wait();
-@@ -1968,7 +2128,8 @@
+@@ -1968,7 +2099,8 @@
          // A replaced-word run takes its case from the class of its D - T.
          case_name = (test_name == "deskew" || test_name == "scan_hunt") ? "deskew_min" : test_name;
          prefix = {"tests/cases/top_", case_name, "_"};
@@ -257,7 +228,7 @@
          if (delay_test) begin
              prefix = "tests/cases/eco2/top_delay_change_";
          end
-@@ -2211,6 +2372,19 @@
+@@ -2211,6 +2343,19 @@
              endcase
              write_crossing = 8;
              void'($value$plusargs("write_crossing=%d", write_crossing));
@@ -277,7 +248,7 @@
          end
  
          delay_modes[0] = int'(param_mem[11]);
-@@ -2241,6 +2415,9 @@
+@@ -2241,6 +2386,9 @@
                      fail($sformatf("new release delay %0d outside the legal range %0d to %0d",
                                     change_value[i], legal_low, legal_high));
                  end
@@ -287,3 +258,112 @@
              end
              pieces = 1;
              piece_first[0] = 0;
+--- a/tb/flush_take_check.sv
++++ b/tb/flush_take_check.sv
+@@ -0,0 +1,95 @@
++// ----------------------------------------------------------------------------
++// flush_take_check.sv : gap edge that takes each RELEASE_DELAY write
++// ----------------------------------------------------------------------------
++`timescale 1ns/1fs
++
++module flush_take_check #(
++    parameter int LANES = 8
++) (
++    input logic             clk,
++    input logic [LANES-1:0] release_seen,
++    input logic [LANES-1:0] flush_seen
++);
++
++    // The lanes sample a flush three edges after the core takes the write,
++    // and the last release before a take in the gap of crossing X is that of
++    // X + 1, 28 edges after X's
++    localparam int TAKE_TO_FLUSH = 3;
++    localparam int CROSSING      = 28;
++    localparam int LATER_TAKE    = 50;
++
++    longint edges = 0;
++    longint last_release = -1;
++    int     takes = 0;
++    int     errors = 0;
++    int     planned = 52;
++
++    // +take_check overrides the planned edge, for the check's own test
++    initial begin
++        void'($value$plusargs("take=%d", planned));
++        void'($value$plusargs("take_check=%d", planned));
++    end
++
++    // Only the writes of the bench's traffic count, from the first release
++    // after its set-up to the end of its changes
++    logic traffic;
++
++    assign traffic = ctt_top_tb.running && ctt_top_tb.flush_test && !ctt_top_tb.change_done;
++
++    always @(posedge clk) begin
++        edges <= edges + 1;
++        if (!traffic) begin
++            last_release <= -1;
++        end
++        else if (release_seen === '1) begin
++            last_release <= edges;
++        end
++        else if (release_seen !== '0) begin
++            $display("FLUSH TAKE: releases %b across the lanes at edge %0d", release_seen, edges);
++            errors++;
++        end
++        if (traffic && last_release >= 0) begin
++            if (flush_seen === '1) begin
++                takes++;
++                check(takes, edges - TAKE_TO_FLUSH - last_release + CROSSING);
++            end
++            else if (flush_seen !== '0) begin
++                $display("FLUSH TAKE: flushes %b across the lanes at edge %0d", flush_seen, edges);
++                errors++;
++            end
++        end
++    end
++
++    // The first write is taken at the planned edge, every later one at the
++    // first edge of a gap, because it waits through the restart before it
++    task automatic check(input int take, input longint offset);
++        int expected;
++
++        expected = (take == 1) ? planned : LATER_TAKE;
++        $display("FLUSH TAKE %0d at edge R + %0d, planned R + %0d", take, offset, expected);
++        if (offset != expected) begin
++            errors++;
++        end
++    endtask
++
++    final begin
++        if (takes == 0) begin
++            $display("FLUSH TAKE FAIL: no flush reached the lanes");
++        end
++        else if (errors != 0) begin
++            $display("FLUSH TAKE FAIL: %0d of %0d takes or lane samples wrong", errors, takes);
++        end
++        else begin
++            $display("FLUSH TAKE PASS: %0d takes", takes);
++        end
++    end
++
++endmodule
++
++bind ctt_top flush_take_check u_flush_take_check (
++    .clk          (core_clk),
++    .release_seen ({u_lane7.aln_start, u_lane6.aln_start, u_lane5.aln_start, u_lane4.aln_start,
++                    u_lane3.aln_start, u_lane2.aln_start, u_lane1.aln_start, u_lane0.aln_start}),
++    .flush_seen   ({u_lane7.aln_flush, u_lane6.aln_flush, u_lane5.aln_flush, u_lane4.aln_flush,
++                    u_lane3.aln_flush, u_lane2.aln_flush, u_lane1.aln_flush, u_lane0.aln_flush})
++);
+--- a/design.json
++++ b/design.json
+@@ -151,7 +151,7 @@
+     "plusargs": [
+       "+test=deskew_min",
+       "+test=deskew_max",
+-      "+test=delay_change +early_arrival=20.0 +skew=16 +release=74 +new_release=55,74,74,73",
++      "+test=delay_flush +early_arrival=20.0 +skew=16 +release=74 +new_release=72,55 +take=52",
+       "+test=resets",
+       "+test=apb_traffic",
+       "+test=vertex",
