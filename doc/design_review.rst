@@ -413,3 +413,24 @@ testbench's ``delay_change`` case (12 runs, ``make eco2-dr18``) pass on
 ECO 2's RTL, and every decrease among them fails on release 1.1's
 (``make eco2-dr18-release11``).
 
+7 Flush of the sample history
+=============================
+
+A simulation of release 1.2's RTL with RELEASE_DELAY writes at every edge of
+the calibration gap found the finding below. The history of a lane cleared
+its slot valid bits only at the core reset, and a flush cut only a frame that
+was still being read.
+
++-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+
+| ID    | Failing case                         | Severity | Fix                                | Covered by                           | State   |
++=======+======================================+==========+====================================+======================================+=========+
+| DR-21 | D from 74 to 72, write taken at      | medium   | ECO 3: the lane history clears     | top ``delay_flush`` (10 runs), which | fixed   |
+|       | R + 52: the flush reaches the lanes  |          | every valid bit on the registered  | fails every take at R + 52 on        | in ECO  |
+|       | after word 15 of frame L (195), so   |          | flush, also in a cycle that shifts | release 1.2's RTL and passes on ECO  | 3       |
+|       | L is good and stays valid in the     |          | (specification, section 6.1).      | 3's RTL and netlists (R37).          |         |
+|       | history. Crossings 200 to 203 after  |          |                                    |                                      |         |
+|       | the rejoin at Y = 200 are fitted     |          |                                    |                                      |         |
+|       | unflagged from windows that join     |          |                                    |                                      |         |
+|       | crossings five apart. Shared by      |          |                                    |                                      |         |
+|       | releases 1.0 to 1.2.                 |          |                                    |                                      |         |
++-------+--------------------------------------+----------+------------------------------------+--------------------------------------+---------+

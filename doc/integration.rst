@@ -686,8 +686,9 @@ that the chip team must keep to.
 The review of the buffer's pointer crossing left two findings open in
 release 1.0 (the design review, section 4). Release 1.1 closes both in the
 design by ECO 1, and the review of that change found a third (the design
-review, section 5), which release 1.2 closes by ECO 2 (section 6). The
-state of each finding and its workaround are listed below.
+review, section 5), which release 1.2 closes by ECO 2 (section 6). A fourth,
+DR-21 (the design review, section 7), is open in every release and fixed by
+ECO 3. The state of each finding and its workaround are listed below.
 
 =====  =========================================  ===========  ===========  ===========
 ID     Finding                                    Release 1.0  Release 1.1  Release 1.2
@@ -698,6 +699,8 @@ DR-17  fill errors after a core reset that ends   open         closed       clos
        just after a vtx_bc0
 DR-18  fill errors and a late rejoin after a      open         open         closed
        RELEASE_DELAY decrease
+DR-21  unflagged fits from mixed windows after a  open         open         open
+       RELEASE_DELAY write taken at R + 52
 =====  =========================================  ===========  ===========  ===========
 
 DR-16 concerns a release delay above the legal range. When D - T_k lies
@@ -742,6 +745,17 @@ R34, signed off, and the commit titled "Release 1.2"), so from release 1.2
 on no workaround is needed. Its three
 new registers sit on spare flops, which are on no scan chain (section 8.5).
 
+DR-21 concerns a RELEASE_DELAY write that the core takes at R + 52, the last
+edge of the calibration gap. Its flush reaches the lanes after the last word
+of frame L, so no frame is cut and each lane's sample history keeps its
+slots. The fits of crossings Y to Y + SAMPLES - 2 then carry no lane flag,
+although their windows join crossings from before and after the flush. With
+releases 1.0 to 1.2 the candidates of those crossings must be discarded after
+every RELEASE_DELAY write, so that candidates are used from crossing
+Y + SAMPLES - 1 on. A CONTROL.resync write is not affected. ECO 3 clears the
+history on every flush, in metal only on the lane's spare cells (run R37,
+signed off), and is not yet a release.
+
 8.5 Spare cells and later fixes
 -------------------------------
 
@@ -781,23 +795,26 @@ is made in metal only by the stages that made DR-18's:
    the patch's pin connections (``signoff/ctt_top_eco2.toml``). Its
    equivalence check proves the patch against the new netlist.
 5. A fix in the lane rebuilds the lane's views from its fixed layout; the
-   top's layout stays as it is, and the top is signed off again with the new
-   views.
+   top's layout stays as it is, its last stage is run again so that its GDS
+   merges the fixed lane, and the top is signed off again with the new views
+   (``tools/eco3_fix.mk``, ``signoff/ctt_lane_eco3.toml`` and
+   ``signoff/ctt_top_eco3.toml``).
 
 DR-18's fix at the top (run R34, ``runs/r34_rectification.rst``) took 30
-spare gates and 3 spare flops with 111 pin connections; the lane's spares
-are all free. A spare flop that a fix takes as a register stays off the scan
+spare gates and 3 spare flops with 111 pin connections. DR-21's fix in the
+lane (ECO 3, run R37) took one AND2 and two inverters with 19 pin
+connections. A spare flop that a fix takes as a register stays off the scan
 chains, as the plan leaves every spare flop: DR-18's ``jump_q`` and
 ``skip_count[1:0]`` are not scanned, so scan test does not reach them or the
-logic that only they observe. Free spares after DR-18:
+logic that only they observe. Free spares after DR-18 and DR-21:
 
 ================  ===============  ===============
 Type              ctt_lane         ctt_top
 ================  ===============  ===============
-INVx1             158 of 158       1,117 of 1,120
+INVx1             156 of 158       1,117 of 1,120
 NAND2x1           158 of 158       1,118 of 1,120
 NOR2x1            158 of 158       1,118 of 1,120
-AND2x2            79 of 79         545 of 560
+AND2x2            78 of 79         545 of 560
 OR2x2             79 of 79         553 of 560
 AOI22x1           79 of 79         560 of 560
 OAI22x1           79 of 79         559 of 560
