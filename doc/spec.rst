@@ -412,7 +412,8 @@ s - 1 and slot 0 takes the 25 samples of frame X with its valid bit set to
 "frame good". A frame that is not good is stored as zeros with the valid bit
 clear. A bad CRC, a wrong crossing or tower number or a lane out of alignment
 therefore clears that crossing's slot and never shifts an old window into a
-new crossing.
+new crossing. The lane's registered ``aln_flush`` clears every valid bit, also
+at an edge that shifts, so no slot from before a flush counts after it.
 
 A fit whose window holds an invalid slot reports zero energy and time with the
 lane flag. After a link reset or a flush the first unflagged fit is at the
@@ -658,7 +659,9 @@ with the old delay. The last of them, L, is released at R + 28. With a write
 taken at R + 50 or R + 51 the flush comes before word 15 of frame L is
 popped, so that crossing is fitted with the lane flag and every lane that was
 ALIGNED for it sets ERRORS.frame_error. With a write taken at R + 52 its
-frame is complete and good.
+frame is complete and good, but the flush, sampled at R + 55, clears the
+valid bits at R + 56, the edge that shifts L in, so L is fitted with the lane
+flag too (section 6.1).
 
 After an increase the first crossing released with the new delay is the first
 Y after L whose edge V + 28Y + D lies at least 28 cycles after the release of
