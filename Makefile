@@ -456,11 +456,28 @@ signoff-lane-eco3: eco3-views-lane feeds-eco3
 signoff-top-eco3: eco3-views-top feeds-eco3
 	$(SIGNOFF) run signoff/ctt_top_eco3.toml $(SIGNOFF_FLAGS) --out $(ECO3_DIR)/signoff/ctt_top
 
+# The top's DEF and netlist must equal release 1.2's byte for byte. A copy of
+# the DEF with one more line must fail the comparison.
+.PHONY: eco3-top-unchanged eco3-top-unchanged-bad
+
+eco3-top-unchanged: eco3-final-top
+	cmp $(ECO3_DIR)/ctt_top/final/ctt_top.def $(ECO2_FIX_OUT)/ctt_top.def
+	cmp $(ECO3_DIR)/ctt_top/final/ctt_top.v $(ECO2_FIX_OUT)/ctt_top.v
+	@echo "ECO 3's top DEF and netlist equal release 1.2's"
+
+eco3-top-unchanged-bad: eco3-final-top
+	mkdir -p $(CHECK_DIR)/eco3-top-bad
+	sed '$$a # one more line' $(ECO3_DIR)/ctt_top/final/ctt_top.def > $(CHECK_DIR)/eco3-top-bad/ctt_top.def
+	if cmp -s $(CHECK_DIR)/eco3-top-bad/ctt_top.def $(ECO2_FIX_OUT)/ctt_top.def; then \
+	    echo "the comparison passed a changed DEF"; false; fi
+	@echo "the comparison failed a DEF with one more line, as it must"
+
 ECO3_BUILD := $(CURDIR)/build/eco3
 ECO3_STEP_VARS := LANE_NETLIST=$(ECO3_BUILD)/ctt_lane/final/ctt_lane.v \
                   TOP_NETLIST=$(ECO3_BUILD)/ctt_top/final/ctt_top.v TIMING_BUILD=$(ECO3_BUILD)
 ECO3_SIGNOFF_STEPS := views-top eco-views-top eco2-spares eco2-fix-top eco3-views-lane eco3-views-top \
-                      feeds-eco3 signoff-lane-eco3 signoff-top-eco3 eco3-patch-lane-bad \
+                      feeds-eco3 signoff-lane-eco3 signoff-top-eco3 eco3-top-unchanged eco3-top-unchanged-bad \
+                      eco3-patch-lane-bad \
                       scan-lane scan-top eco3-xcheck-top timing-lane timing-top hold-cells-lane hold-cells-top \
                       eco3-flush eco3-flush-release12 eco3-flush-take-bad eco3-flush-final eco3-dr18 eco3-dr18-final \
                       eco3-deskew-campaign eco3-deskew-campaign-final eco3-cal-latency eco3-replaced-top \

@@ -13,24 +13,11 @@ gds   = "build/eco3/ctt_top/final/ctt_top.gds"
 # ============================================================================
 # ECO
 # ============================================================================
-# ECO 3 changes the lane alone. The top's layout is release 1.2's fixed top,
-# unchanged, with the fixed lane's views and GDS.
-[frozen]
-start  = "build/eco2/ctt_top/fix/ctt_top.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic", "base_layers"]
-reason = "The top is unchanged; only the lane's views and GDS are new"
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 0
+# ECO 3 changes the lane alone. The top's layout is release 1.2's fixed top:
+# its DEF and netlist equal release 1.2's byte for byte (make
+# eco3-top-unchanged), and only the lane's views and GDS are new. The
+# configuration has no [frozen] table and no goals on changed cells, since
+# the sign-off command takes no start that equals the final layout.
 
 # The supply feed points are generated from the routed layouts (make feeds-eco3)
 [[rebuilt]]
