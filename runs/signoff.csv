@@ -38,6 +38,19 @@ ctt_lane_eco2,setup_slack_ns,0.04011
 ctt_lane_eco2,synth_cells,31044
 ctt_lane_eco2,timed_endpoints,24958
 ctt_lane_eco2,wire_length_um,166202
+ctt_lane_eco3,cell_area_um2,5882.04
+ctt_lane_eco3,core_area_um2,9414.01
+ctt_lane_eco3,die_area_um2,9850.95
+ctt_lane_eco3,excepted_endpoints,8500
+ctt_lane_eco3,exceptions,22
+ctt_lane_eco3,hold_slack_ns,0.008444
+ctt_lane_eco3,max_delays_ns,0.6
+ctt_lane_eco3,period_ns,0.891
+ctt_lane_eco3,power_mw,18.7323
+ctt_lane_eco3,setup_slack_ns,0.04011
+ctt_lane_eco3,synth_cells,30545
+ctt_lane_eco3,timed_endpoints,24958
+ctt_lane_eco3,wire_length_um,166347
 ctt_top,bench_crossing_cycles,28
 ctt_top,cell_area_um2,7345.35
 ctt_top,core_area_um2,157280
@@ -80,3 +93,17 @@ ctt_top_eco2,setup_slack_ns,0.017736
 ctt_top_eco2,synth_cells,31917
 ctt_top_eco2,timed_endpoints,29936
 ctt_top_eco2,wire_length_um,756609
+ctt_top_eco3,bench_crossing_cycles,28
+ctt_top_eco3,cell_area_um2,8359.72
+ctt_top_eco3,core_area_um2,157280
+ctt_top_eco3,die_area_um2,160998
+ctt_top_eco3,excepted_endpoints,7554
+ctt_top_eco3,exceptions,24
+ctt_top_eco3,hold_slack_ns,0.003081
+ctt_top_eco3,max_delays_ns,1.491
+ctt_top_eco3,period_ns,0.891
+ctt_top_eco3,power_mw,251.513
+ctt_top_eco3,setup_slack_ns,0.017736
+ctt_top_eco3,synth_cells,31917
+ctt_top_eco3,timed_endpoints,29936
+ctt_top_eco3,wire_length_um,756609
