@@ -73,6 +73,9 @@ R35  ctt_lane  release       66b7cee, empty build folder        +40.1     0     
 R35  ctt_top   release       66b7cee, empty build folder        failed    n/a       n/a        n/a              n/a  8,359.7     r35_release.rst
 R36  ctt_lane  release       686e1a9, empty build folder        +40.1     0         +8.3       n/a              0    5,882.0     r36_release.rst
 R36  ctt_top   release       686e1a9, empty build folder        +17.7     0         +3.1       n/a              0    8,359.7     r36_release.rst
+R37  ctt_lane  sign-off      a575c61                            +40.1     0         +8.4       n/a              0    5,882.0     r37_eco3.rst
+R37  ctt_top   sign-off      a575c61                            failed    n/a       n/a        n/a              n/a  8,359.7     r37_eco3.rst
+R38  ctt_top   sign-off      c9a2fb7                            +17.7     0         +3.1       n/a              0    8,359.7     r37_eco3.rst
 ===  ========  ============  =================================  ========  ========  =========  ===============  ===  ==========  ==========================
 
 R01 compared three values of SAMPLES at synthesis, whose own estimate of the
@@ -110,3 +113,9 @@ R35's top row failed at the spare-stage check's goals, and its whole
 sign-off of the fixed top was stopped in its DRC check, so it has no slack
 figures of its own (``runs/r35_release.rst``). R36 is release 1.2's release
 run; its layouts equal R31's and R34's byte for byte.
+
+R37 is ECO 3's whole run in the working checkout, with releases 1.0 to 1.2
+built earlier in the same session. Its top row failed the frozen check, which
+takes no start equal to the final layout, and the goals that it measures; the
+top's other 29 checks passed. R38 is the top's whole sign-off after the
+configuration dropped them (``runs/r37_eco3.rst``).
