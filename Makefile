@@ -530,6 +530,13 @@ picture-eco2: eco2-fix-top
 	    openroad -no_splash -exit scripts/layout_picture.tcl > $(ECO2_DIR)/picture.log 2>&1 \
 	    || (tail -5 $(ECO2_DIR)/picture.log; false)
 
+# The lane after ECO 3's metal-only fix
+picture-eco3: eco3-fix-lane
+	env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CELL_LEFS)" PICTURE_DEF=$(ECO3_FIX_OUT)/ctt_lane.def \
+	    PICTURE_PNG=doc/images/ctt_lane_eco3_routed.png PICTURE_WIDTH=1200 \
+	    openroad -no_splash -exit scripts/layout_picture.tcl > $(ECO3_DIR)/picture.log 2>&1 \
+	    || (tail -5 $(ECO3_DIR)/picture.log; false)
+
 # ============================================================================
 # CI
 # ============================================================================
