@@ -270,13 +270,14 @@ SIGNOFF_STEPS := feeds signoff-lane signoff-top scan-lane scan-top xcheck-top sc
 FINAL_NETLISTS := LANE_NETLIST=$(CURDIR)/build/ctt_lane/final/ctt_lane.v \
                   TOP_NETLIST=$(CURDIR)/build/ctt_top/final/ctt_top.v
 
-# RUN is checked first, by the manifest's own rule, because the manifest
-# would refuse it only after hours of layout. The + runs the check under
-# make -n as well.
+# A RUN given is checked first, by the manifest's own rule, because the
+# manifest would refuse a malformed name only after hours of layout. Without
+# RUN the manifests name the run 'unnamed'. The + runs the check under make
+# -n as well.
 # $(1) steps, $(2) variables of every step
 define signoff_steps
 	+@$(PYTHON) scripts/handoff_manifest.py --run "$(RUN)" --name-only \
-	    || { echo "make signoff: set RUN to the run's name, of the form R20"; exit 1; }
+	    || { echo "make signoff: RUN must be empty or the run's name, of the form R20"; exit 1; }
 	status=0; for step in $(1); do \
 	    $(MAKE) -k --no-print-directory $$step $(2) || { echo "make signoff: $$step failed"; status=1; }; \
 	done; exit $$status
@@ -293,8 +294,8 @@ SIGNOFF_FLAGS ?=
 # ============================================================================
 # Release 1.1: ECO 1 on release 1.0's layouts
 # ============================================================================
-# make signoff builds release 1.0's levels, carries ECO 1 into their
-# layouts, signs off both ECO configurations and runs the own scripts on
+# make signoff-release11 builds release 1.0's levels, carries ECO 1 into
+# their layouts, signs off both ECO configurations and runs the own scripts on
 # the ECO layouts and the patched RTL. The own scripts read the ECO build
 # through TIMING_BUILD and the netlist variables.
 ECO_BUILD := $(CURDIR)/build/eco
@@ -352,8 +353,8 @@ signoff-top-eco2: eco2-fix-top feeds-eco2
 # ============================================================================
 # Release 1.2: ECO 2 on release 1.1's layouts
 # ============================================================================
-# make signoff builds release 1.2: release 1.0's levels and ECO 1 from the
-# committed sources, the spare stage of both levels and DR-18's metal-only
+# make signoff-release12 builds release 1.2: release 1.0's levels and ECO 1
+# from the committed sources, the spare stage of both levels and DR-18's metal-only
 # fix of the top. It signs off the lane's spare layout, the top's spare
 # stage against release 1.1 (frozen and goals) and the fixed top, and runs
 # the own scripts on the release 1.2 layouts, netlists and RTL. The own
@@ -436,8 +437,8 @@ handoff-figures-eco1: handoff-eco1
 # ============================================================================
 # ECO 3: the history flush on release 1.2's layouts
 # ============================================================================
-# make signoff builds releases 1.0, 1.1 and 1.2 from the committed sources,
-# makes ECO 3's metal-only fix of the lane on release 1.2's spare layout and
+# make signoff-eco3 builds releases 1.0, 1.1 and 1.2 from the committed
+# sources, makes ECO 3's metal-only fix of the lane on release 1.2's spare layout and
 # carries the fixed lane into release 1.2's top. It signs off both levels and
 # runs the own scripts on the new layouts, netlists and RTL. The own scripts
 # read the ECO 3 build through TIMING_BUILD and the netlist variables, and
@@ -483,8 +484,62 @@ ECO3_SIGNOFF_STEPS := views-top eco-views-top eco2-spares eco2-fix-top eco3-view
                       eco3-deskew-campaign eco3-deskew-campaign-final eco3-cal-latency eco3-replaced-top \
                       eco3-bc0-missed eco3-replaced-final handoff-figures-eco3
 
-signoff:
+signoff-eco3:
 	$(call signoff_steps,$(ECO3_SIGNOFF_STEPS),$(ECO3_STEP_VARS))
+
+# ============================================================================
+# make signoff: every configuration that runs/signoff.csv records
+# ============================================================================
+# Each release's sequence in turn, in one build: release 1.0, release 1.1
+# (ECO 1), release 1.2 (ECO 2, with the top's spare-stage check, a run of
+# some checks only) and ECO 3. Each sequence builds what it needs, signs off
+# its configurations, lane first, and runs its own scripts. A sequence runs
+# even after an earlier one failed, and the target fails if any did.
+# The list of runs must hold every configuration in runs/signoff.csv, which
+# is checked before anything is built. Their folders are emptied first, so
+# that a run that doesn't happen can't leave an older verdict behind, and the
+# verdict of each is printed at the end from its report.
+SIGNOFF_RUNS := ctt_lane=build/signoff/ctt_lane ctt_top=build/signoff/ctt_top \
+                ctt_lane_eco1=build/eco/signoff/ctt_lane ctt_top_eco1=build/eco/signoff/ctt_top \
+                ctt_lane_eco2=build/eco2/signoff/ctt_lane \
+                ctt_top_eco2_spares=$(CHECK_DIR)/ctt_top_eco2_spares:partial \
+                ctt_top_eco2=build/eco2/signoff/ctt_top \
+                ctt_lane_eco3=build/eco3/signoff/ctt_lane ctt_top_eco3=build/eco3/signoff/ctt_top
+SIGNOFF_RELEASES := signoff-release10 signoff-release11 signoff-release12 signoff-eco3
+
+.PHONY: signoff-eco3 signoff-table-check
+
+signoff:
+	+@$(PYTHON) scripts/handoff_manifest.py --run "$(RUN)" --name-only \
+	    || { echo "make signoff: RUN must be empty or the run's name, of the form R20"; exit 1; }
+	+$(PYTHON) scripts/signoff_table.py plan $(SIGNOFF_RUNS)
+	rm -rf $(foreach run,$(SIGNOFF_RUNS),$(firstword $(subst :, ,$(lastword $(subst =, ,$(run))))))
+	status=0; for release in $(SIGNOFF_RELEASES); do \
+	    $(MAKE) --no-print-directory $$release || { echo "make signoff: $$release failed"; status=1; }; \
+	done; \
+	$(PYTHON) scripts/signoff_table.py verdicts $(SIGNOFF_RUNS) || status=1; exit $$status
+
+# The list above against runs/signoff.csv, and both commands on bad inputs:
+# a record with one configuration more, a run whose report says FAIL, and a
+# run with no report, each of which must fail.
+SIGNOFF_TABLE_BAD := $(CHECK_DIR)/signoff-table-bad
+
+signoff-table-check:
+	$(PYTHON) scripts/signoff_table.py plan $(SIGNOFF_RUNS)
+	rm -rf $(SIGNOFF_TABLE_BAD) && mkdir -p $(SIGNOFF_TABLE_BAD)/fail $(SIGNOFF_TABLE_BAD)/pass
+	{ cat runs/signoff.csv; echo "ctt_top_eco9,setup_slack_ns,0.01"; } > $(SIGNOFF_TABLE_BAD)/signoff.csv
+	if $(PYTHON) scripts/signoff_table.py plan --csv $(SIGNOFF_TABLE_BAD)/signoff.csv $(SIGNOFF_RUNS) \
+	    > $(SIGNOFF_TABLE_BAD)/plan.log; then cat $(SIGNOFF_TABLE_BAD)/plan.log; echo "plan passed a record with an unlisted configuration"; false; fi
+	grep -q "^FAIL ctt_top_eco9 has figures" $(SIGNOFF_TABLE_BAD)/plan.log
+	echo '{"name": "ctt_lane", "verdict": "PASS"}' > $(SIGNOFF_TABLE_BAD)/pass/report.json
+	echo '{"name": "ctt_top", "verdict": "FAIL"}' > $(SIGNOFF_TABLE_BAD)/fail/report.json
+	$(PYTHON) scripts/signoff_table.py verdicts ctt_lane=$(SIGNOFF_TABLE_BAD)/pass
+	for runs in "ctt_lane=$(SIGNOFF_TABLE_BAD)/pass ctt_top=$(SIGNOFF_TABLE_BAD)/fail" \
+	            "ctt_lane=$(SIGNOFF_TABLE_BAD)/pass ctt_top=$(SIGNOFF_TABLE_BAD)/none" \
+	            "ctt_lane=$(SIGNOFF_TABLE_BAD)/pass:partial"; do \
+	    if $(PYTHON) scripts/signoff_table.py verdicts $$runs; then echo "verdicts passed: $$runs"; exit 1; fi; \
+	done
+	@echo "the list of sign-off runs holds every recorded configuration, and both commands failed their bad inputs"
 
 # ECO 3's views, with fixed GDS dates
 ECO3_HANDOFF_DIR := build/eco3/handoff
@@ -575,7 +630,7 @@ ci-function-eco3:
 	    SIGNOFF_JOBS=$(CI_FUNCTION_JOBS)
 
 ci-layout:
-	$(MAKE) --no-print-directory -j1 ci-flow ci-early ci-floorplan ci-sim SIGNOFF_JOBS=$(THREADS)
+	$(MAKE) --no-print-directory -j1 signoff-table-check ci-flow ci-early ci-floorplan ci-sim SIGNOFF_JOBS=$(THREADS)
 
 ci-mutants: mutants
 

@@ -13,6 +13,9 @@ from pathlib import Path
 FORMATS = (".rst", ".txt")
 MANIFEST_NAMES = {"MANIFEST" + suffix for suffix in FORMATS}
 RUN_NAME = re.compile(r"^R\d+[A-Za-z0-9_.-]*$")
+# A build that names no run is written as this one; a run record in runs/
+# needs a name of the form above (handoff_record.py)
+UNNAMED = "unnamed"
 
 
 def fail(message):
@@ -101,7 +104,8 @@ def write_txt(path, run, commit, dirty, rows):
 def main():
     parser = argparse.ArgumentParser(description="Size and SHA-256 of every hand-off file, with the commit.")
     parser.add_argument("folder", nargs="?", default="build/handoff")
-    parser.add_argument("--run", required=True, help="run name, such as R20")
+    parser.add_argument("--run", default="",
+                        help=f"run name, such as R20; empty or left out, the manifest names the run '{UNNAMED}'")
     parser.add_argument("--expect", action="append", default=[], metavar="PATTERN",
                         help="file or glob, relative to the folder, that must be present (repeatable)")
     parser.add_argument("--out", help="manifest path, .rst or .txt (default FOLDER/MANIFEST.rst)")
@@ -110,14 +114,14 @@ def main():
                         help="check the run name and stop, before a run that ends in a manifest")
     args = parser.parse_args()
 
-    if not args.run:
-        fail("no run name given, such as R20")
-    if not RUN_NAME.fullmatch(args.run):
+    if args.run and not RUN_NAME.fullmatch(args.run):
         fail(f"run name '{args.run}' is not of the form R20 (R and a number, then letters, digits, "
              "'_', '.' or '-' if any, such as R20f)")
     if args.name_only:
-        print(f"run name {args.run} is valid")
+        print(f"run name {args.run} is valid" if args.run else
+              f"no run name given: the manifest will name the run '{UNNAMED}'")
         return
+    run = args.run or UNNAMED
     folder = Path(args.folder)
     if not folder.is_dir():
         fail(f"no folder {folder}")
@@ -151,10 +155,10 @@ def main():
     commit, dirty = commit_state(args.repository)
     rows = [(name, size, sha256(path)) for name, size, path in files]
     if output.suffix == ".rst":
-        write_rst(output, args.run, commit, dirty, rows)
+        write_rst(output, run, commit, dirty, rows)
     else:
-        write_txt(output, args.run, commit, dirty, rows)
-    print(f"{output}: {summary(args.run, commit, dirty, len(rows))}")
+        write_txt(output, run, commit, dirty, rows)
+    print(f"{output}: {summary(run, commit, dirty, len(rows))}")
 
 
 if __name__ == "__main__":
