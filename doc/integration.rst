@@ -607,12 +607,16 @@ are run as below.
     make handoff RUN=R24
 
 These were release 1.0's commands; the same sequence is now ``make
-signoff-release10`` and ``make handoff-release10``, and ``make signoff`` and
-``make handoff`` build release 1.2 (section 8.5) with its hand-off folder
-``build/eco2/handoff/``. Release 1.0's ``make signoff`` built both levels to
+signoff-release10`` and ``make handoff-release10``. ``make signoff`` now
+runs the sequences of releases 1.0, 1.1 and 1.2 and of ECO 3 in turn and
+signs off every configuration whose figures ``runs/signoff.csv`` records
+(the README, section Using it), and ``make handoff`` collects ECO 3's views
+in ``build/eco3/handoff/`` (``make handoff-eco2`` those of release 1.2,
+section 8.5, in ``build/eco2/handoff/``). Release 1.0's ``make signoff`` built both levels to
 GDS and their views, regenerated the supply feed points, ran the sign-off
 command at each level and then the own scripts, and ended by copying the
-measured figures of the run into the hand-off folder. RUN names the run in the hand-off manifest. One level alone
+measured figures of the run into the hand-off folder. RUN names the run in the hand-off manifest, which
+names it ``unnamed`` without RUN. One level alone
 is signed off with ``make signoff-lane`` or ``make signoff-top``, which run
 ``signoff run signoff/ctt_lane.toml`` and ``signoff run signoff/ctt_top.toml``.
 
@@ -620,8 +624,9 @@ is signed off with ``make signoff-lane`` or ``make signoff-top``, which run
 ------------------
 
 ``make handoff-release10`` collects release 1.0's views of each level in its
-own folder under ``build/handoff/``, as listed below (``make handoff`` the
-same files of release 1.2 under ``build/eco2/handoff/``), and a manifest with the size and
+own folder under ``build/handoff/``, as listed below (``make handoff-eco2``
+the same files of release 1.2 under ``build/eco2/handoff/`` and ``make
+handoff`` those of ECO 3 under ``build/eco3/handoff/``), and a manifest with the size and
 SHA-256 of every file, the commit and the run name. The manifest of run R24
 lists 37 files, with the eight files of measured figures that ``make
 signoff`` copies into its ``figures`` folder (clock targets, deskew tables,

@@ -114,6 +114,13 @@ sign-off of the fixed top was stopped in its DRC check, so it has no slack
 figures of its own (``runs/r35_release.rst``). R36 is release 1.2's release
 run; its layouts equal R31's and R34's byte for byte.
 
+Each record gives the command as it was at its commit. Before commit
+8efe060, ``make signoff`` ran a single release's sequence, which needed
+RUN: release 1.0's up to R26 (now ``make signoff-release10``), release
+1.1's in R30 (``signoff-release11``), release 1.2's in R35 and R36
+(``signoff-release12``) and ECO 3's in R37 (``signoff-eco3``). From that
+commit on, ``make signoff`` runs all four in turn and needs no variable.
+
 R37 is ECO 3's whole run in the working checkout, with releases 1.0 to 1.2
 built earlier in the same session. Its top row failed the frozen check, which
 takes no start equal to the final layout, and the goals that it measures; the
