@@ -36,8 +36,8 @@ help:
 	@echo "make model       Murphi models of the alignment protocol"
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make synth-lane place-lane abstract-lane synth-top place-top"
-	@echo "make signoff     both levels to GDS, the sign-off command and own scripts"
-	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
+	@echo "make signoff     every configuration in runs/signoff.csv: layouts, sign-off, own scripts"
+	@echo "make handoff     ECO 3's GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 
 # ============================================================================
 # Models and cases
@@ -180,7 +180,7 @@ HANDOFF_EXPECT := $(foreach level,$(LEVELS),$(addprefix $(level)/$(level),$(HAND
                       $(addprefix $(level)/,ocv.sdc ports.sdc scan_func.sdc)) \
                   ctt_top/ctt_top.resets.sdc ctt_top/ctt_top.flat.sdc ctt_top/macros.sdc
 
-# Release 1.0's views; make handoff builds release 1.2's (below)
+# Release 1.0's views; make handoff builds ECO 3's (below)
 handoff-release10: views-lane views-top
 	rm -rf $(HANDOFF_DIR)
 	$(call handoff_level,ctt_lane)
