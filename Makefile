@@ -189,7 +189,7 @@ handoff-release10: views-lane views-top
 	$(PYTHON) scripts/handoff_manifest.py --run "$(RUN)" $(addprefix --expect ,$(HANDOFF_EXPECT)) $(HANDOFF_DIR)
 
 # The measured figures of a sign-off run join the hand-off views. The hold
-# reports carry timing.mk's tag, which follows HOLD_RUN and not RUN.
+# reports carry timing.mk's tag, which follows HOLD_RUN (RUN, or 'unnamed').
 HANDOFF_FIGURES := build/timing/clock_targets/ctt_top_SS.log build/timing/clock_targets/ctt_top_FF.log \
                    build/sim/deskew/deskew.rst build/sim/deskew_final/deskew.rst \
                    build/timing/hold/ctt_top_$(hold_tag).rst build/timing/hold/ctt_lane_$(hold_tag).rst

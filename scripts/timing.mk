@@ -162,8 +162,9 @@ cell-mix-bad: $(TIMING_OUT)/bad/ctt_lane_slvt.def
 # ============================================================================
 # Each level's hold cells sorted by the paths they pad, with their delays at
 # FF. The top's hold cells are its own, so the top is read with the lanes as
-# timing views. HOLD_RUN names the run that built the layouts.
-HOLD_RUN       ?= $(RUN)
+# timing views. HOLD_RUN names the run that built the layouts: RUN, or
+# 'unnamed' as in the hand-off manifests when no run name is given.
+HOLD_RUN       ?= $(or $(RUN),unnamed)
 HOLD_OUT       ?= $(TIMING_OUT)/hold
 HOLD_LANE_VIEW ?= $(TIMING_BUILD)/ctt_lane/views/ctt_lane_FF.lib
 hold_tag        = $(shell echo '$(HOLD_RUN)' | tr A-Z a-z)
