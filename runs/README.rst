@@ -76,6 +76,12 @@ R36  ctt_top   release       686e1a9, empty build folder        +17.7     0     
 R37  ctt_lane  sign-off      a575c61                            +40.1     0         +8.4       n/a              0    5,882.0     r37_eco3.rst
 R37  ctt_top   sign-off      a575c61                            failed    n/a       n/a        n/a              n/a  8,359.7     r37_eco3.rst
 R38  ctt_top   sign-off      c9a2fb7                            +17.7     0         +3.1       n/a              0    8,359.7     r37_eco3.rst
+R39  ctt_lane  sign-off      8efe060, clean clone               +39.9     0         +8.5       n/a              0    5,735.3     r39_signoff.rst
+R39  ctt_top   sign-off      8efe060, clean clone               +39.4     0         +3.1       n/a              0    7,345.3     r39_signoff.rst
+R39  ctt_lane  sign-off      8efe060, clean clone (ECO 1)       +39.9     0         +8.1       n/a              0    5,739.2     r39_signoff.rst
+R39  ctt_top   sign-off      8efe060, clean clone (ECO 1)       +41.3     0         +3.1       n/a              0    7,347.3     r39_signoff.rst
+R39  ctt_lane  sign-off      3668639, clean clone (ECO 2)       +40.1     0         +8.3       n/a              0    5,882.0     r39_signoff.rst
+R39  ctt_top   sign-off      3668639, clean clone (ECO 2)       +17.7     0         +3.1       n/a              0    8,359.7     r39_signoff.rst
 ===  ========  ============  =================================  ========  ========  =========  ===============  ===  ==========  ==========================
 
 R01 compared three values of SAMPLES at synthesis, whose own estimate of the
@@ -120,6 +126,13 @@ RUN: release 1.0's up to R26 (now ``make signoff-release10``), release
 1.1's in R30 (``signoff-release11``), release 1.2's in R35 and R36
 (``signoff-release12``) and ECO 3's in R37 (``signoff-eco3``). From that
 commit on, ``make signoff`` runs all four in turn and needs no variable.
+
+R39 is the first plain ``make signoff``, with no variable, in a clean clone
+with an empty build folder on a new machine (``runs/r39_signoff.rst``). Its
+rows are the whole sign-offs of release 1.0, release 1.1 (ECO 1) and release
+1.2 (ECO 2), in that order in one build. The clone was brought from commit
+8efe060 to 3668639 (the hold-cell steps' run name) during release 1.1's top
+sign-off.
 
 R37 is ECO 3's whole run in the working checkout, with releases 1.0 to 1.2
 built earlier in the same session. Its top row failed the frozen check, which
