@@ -132,7 +132,7 @@ with an empty build folder on a new machine (``runs/r39_signoff.rst``). Its
 rows are the whole sign-offs of release 1.0, release 1.1 (ECO 1) and release
 1.2 (ECO 2), in that order in one build. The clone was brought from commit
 8efe060 to 3668639 (the hold-cell steps' run name) during release 1.1's top
-sign-off.
+sign-off. R39 was ended early in ECO 3's sequence, before its sign-offs.
 
 R37 is ECO 3's whole run in the working checkout, with releases 1.0 to 1.2
 built earlier in the same session. Its top row failed the frozen check, which

@@ -45,6 +45,7 @@ and a hand-off folder of 37 files whose manifest names the run ``unnamed``.
 Release 1.1's sequence passed every step and ended at 10:40. Release 1.2's
 passed every step, its spare report and the report's failing copy without
 group g34 among them, and ended at 12:40. ECO 3's sequence then started.
+R39 has no end time of its own, as section 4 gives.
 
 2 Sign-off runs
 ===============
@@ -87,8 +88,9 @@ chains and 36 of 36 top chains.
 4 Not done
 ==========
 
-ECO 3's sequence was still running (its lane patch) when this record was
-written at 12:45, and it was not awaited, so this run has no verdict for
+ECO 3's sequence was ended by its process group at 12:41, during the
+lane's patch step and before any sign-off, so that the work could land. This
+run therefore has no verdict for
 ``ctt_lane_eco3`` and ``ctt_top_eco3``, no ECO 3 own scripts and no final
 table. The same sequence, then ``make signoff``, passed both in R37 and R38
 (``runs/r37_eco3.rst``). The verdict table read from this build at 12:41,
